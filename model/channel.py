@@ -1,0 +1,53 @@
+"""T/2-spaced channel, gain, noise and the 8-bit ADC."""
+
+import math
+
+import numpy
+
+
+class Channel:
+    """response holds the T/2-spaced impulse response, response[0] first.
+
+    Samples are gain * response * symbol / 2 plus Gaussian noise of standard
+    deviation noise (in LSB), rounded and saturated to 8 bits. disturbances
+    is a list of (first_line, last_line, gain_scale, noise) that replace the
+    gain scale and noise on those lines.
+    """
+
+    def __init__(self, response, gain, noise, seed, disturbances=()):
+        self.even = list(response[0::2])
+        self.odd = list(response[1::2])
+        self.length = max(len(self.even), len(self.odd))
+        self.even += [0.0] * (self.length - len(self.even))
+        self.odd += [0.0] * (self.length - len(self.odd))
+        self.gain = gain
+        self.noise = noise
+        self.disturbances = list(disturbances)
+        self.rng = numpy.random.default_rng(seed)
+        self.normal = []
+        self.history = [0.0] * self.length
+
+    def _gauss(self):
+        if not self.normal:
+            self.normal = self.rng.standard_normal(65536).tolist()
+            self.normal.reverse()
+        return self.normal.pop()
+
+    @staticmethod
+    def quantize(value):
+        level = math.floor(value + 0.5)
+        return max(-128, min(127, level))
+
+    def pair(self, line, symbol):
+        self.history = [symbol] + self.history[:-1]
+        gain = self.gain
+        noise = self.noise
+        for first, last, scale, level in self.disturbances:
+            if first <= line <= last:
+                gain = self.gain * scale
+                noise = level
+        early = sum(h * x for h, x in zip(self.even, self.history))
+        late = sum(h * x for h, x in zip(self.odd, self.history))
+        sample0 = self.quantize(gain * early / 2 + noise * self._gauss())
+        sample1 = self.quantize(gain * late / 2 + noise * self._gauss())
+        return sample0, sample1

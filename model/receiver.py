@@ -1,0 +1,657 @@
+"""Cycle-level model of bluetail_eq in the sym_clk domain."""
+
+from . import lineformat as lf
+
+FFE_TAPS = 16
+
+# register addresses
+ID = 0x00
+CONTROL = 0x01
+STATUS = 0x02
+PAYLOAD_LEN = 0x03
+CORR_THRESH = 0x04
+MISS_LIMIT = 0x05
+TRAIN_EPOCHS = 0x06
+MU_FFE = 0x07
+MU_DFE = 0x08
+FREEZE_LO = 0x09
+FREEZE_HI = 0x0A
+PRECODE = 0x0B
+HYSTERESIS = 0x0C
+FADE_THRESH = 0x0D
+MODE_THRESH = 0x10
+GAIN = 0x20
+ERROR_POWER = 0x21
+BLOCK_NUMBER = 0x22
+S1_MISSES = 0x23
+ABANDONED = 0x24
+REPORTS_LOST = 0x25
+SLOT_VALID = 0x26
+ROLLBACKS = 0x27
+HANDOVERS = 0x28
+COEF = 0x40
+
+ID_VALUE = 0x4551
+
+WRITABLE = {
+    CONTROL: 0x0077,
+    PAYLOAD_LEN: 0x3FFF,
+    CORR_THRESH: 0x00FF,
+    MISS_LIMIT: 0x000F,
+    TRAIN_EPOCHS: 0x000F,
+    MU_FFE: 0x000F,
+    MU_DFE: 0x000F,
+    FREEZE_LO: 0xFFFF,
+    FREEZE_HI: 0xFFFF,
+    PRECODE: 0xCFFF,
+    HYSTERESIS: 0x000F,
+    FADE_THRESH: 0xFFFF,
+}
+for _mode in range(8):
+    WRITABLE[MODE_THRESH + _mode] = 0xFFFF
+
+RESET_VALUES = {
+    CONTROL: 0x0003,
+    PAYLOAD_LEN: 7904,
+    CORR_THRESH: 96,
+    MISS_LIMIT: 3,
+    TRAIN_EPOCHS: 8,
+    MU_FFE: 3,
+    MU_DFE: 3,
+    FREEZE_LO: 0,
+    FREEZE_HI: 0,
+    PRECODE: 0,
+    HYSTERESIS: 2,
+    FADE_THRESH: 40000,
+}
+for _mode, _value in enumerate((40000, 26000, 9000, 6600, 2400, 1650, 600, 400)):
+    RESET_VALUES[MODE_THRESH + _mode] = _value
+
+CAPTURE_WINDOW = 0x1000
+REFERENCE_WINDOW = 0x2000
+SNAPSHOT_WINDOW = 0x2400
+
+ACC_MIN = -(1 << 23)
+ACC_MAX = (1 << 23) - 1
+COUNTER_MAX = 65535
+EPOCH_CYCLES = 1924
+CAPTURE_ENTRIES = 1872
+REFERENCE_WORDS = 416
+STAGING_SLOT = 8
+S1_WINDOW_OPEN = 139
+S1_POSITION = 143
+S1_WINDOW_CLOSE = 147
+SWAP_POSITION = 8
+
+S1_PATTERN = 0
+for _i in range(128):
+    S1_PATTERN |= lf.S1_BITS[127 - _i] << _i
+HISTORY_MASK = (1 << 128) - 1
+
+# tag fields
+LOCKED, POS, SEGMENT, INDEX, PERIOD, OFFSET, BLOCK_START, LOCK_START = range(8)
+UNLOCKED_TAG = (False, 0, 0, -1, 0, 0, False, False)
+
+
+def reset_set(ffe_taps):
+    coefficients = [0] * (ffe_taps + 8)
+    coefficients[2] = 128
+    coefficients[3] = 128
+    return coefficients
+
+
+def t_term(b, a):
+    return (b * a) >> 6
+
+
+def clamp(value, low, high):
+    if value < low:
+        return low
+    if value > high:
+        return high
+    return value
+
+
+def sign12(value):
+    value &= 0xFFF
+    return value - 0x1000 if value & 0x800 else value
+
+
+def sign8(value):
+    return value - 0x100 if value & 0x80 else value
+
+
+def soft_value(v):
+    return clamp(v >> 5, -128, 127) & 0xFF
+
+
+def slice_payload(y, mode, precode):
+    """Level code, soft value and feedback level of a payload symbol."""
+    levels = lf.MODE_LEVELS[mode]
+    step = 256 // levels
+    if precode:
+        folded = ((y + 4096) % 8192) - 4096
+        code = (folded + 4096) // (32 * step)
+        return code, soft_value(folded), 0
+    code = clamp((y + 4096) // (32 * step), 0, levels - 1)
+    return code, soft_value(y), (2 * code - levels + 1) * step
+
+
+def train_epoch(acc, phase0, phase1, reference, mu_ffe, mu_dfe, freeze, ffe_taps):
+    """One epoch of the trainer over the 13 captured S2 chunks.
+
+    acc is the list of 24-bit accumulators, phase0/phase1 the 1872 captured
+    entries of each phase, reference the 1664 S2 bytes as read from the
+    reference RAM. Returns the new accumulators.
+    """
+    ncoef = ffe_taps + 8
+    pairs = ffe_taps // 2
+    work = list(acc)
+    free = [not (freeze >> k) & 1 for k in range(ncoef)]
+
+    def apply(update):
+        for k in range(ncoef):
+            if free[k]:
+                value = work[k] + update[k]
+                work[k] = ACC_MIN if value < ACC_MIN else ACC_MAX if value > ACC_MAX else value
+
+    for chunk in range(13):
+        base = 144 * chunk
+        pilots = [2 * v - 255 for v in reference[128 * chunk:128 * chunk + 128]]
+        pending = []
+        for i in range(128):
+            if i >= 4:
+                apply(pending[i - 4])
+            coefficients = [w >> 12 for w in work]
+
+            x = []
+            for p in range(pairs):
+                entry = 9 + i - p
+                if 0 <= entry < 144:
+                    x.append(phase0[base + entry])
+                    x.append(phase1[base + entry])
+                else:
+                    x.append(0)
+                    x.append(0)
+            feedback = [pilots[i - j] if i - j >= 0 else 0 for j in range(1, 9)]
+
+            f = sum(c * s for c, s in zip(coefficients, x)) >> 3
+            y = f - sum(t_term(b, a) for b, a in zip(coefficients[ffe_taps:], feedback))
+            error = clamp(y - 16 * pilots[i], -2048, 2047)
+
+            update = [-((error * s) >> mu_ffe) for s in x]
+            update += [(error * a) >> mu_dfe for a in feedback]
+            pending.append(update)
+
+        # drain
+        for update in pending[-3:]:
+            apply(update)
+    return work
+
+
+class RaceError(Exception):
+    """Two events met closer than the model can order them."""
+
+
+class Receiver:
+    def __init__(self, ffe_taps=FFE_TAPS, holdouts=()):
+        assert ffe_taps in (12, 16, 20)
+        self.ffe_taps = ffe_taps
+        self.ncoef = ffe_taps + 8
+        self.holdouts = sorted(holdouts)
+
+        # RAM contents survive a sym_clk reset
+        self.capture = [[None] * 1024 for _ in range(4)]
+        self.reference = [None] * 512
+        self.snapshot = [None] * 256
+
+        self.reports = []
+        self.log = []
+        self.power_up(0)
+
+    # reset
+
+    def power_up(self, cycle):
+        self.regs = dict(RESET_VALUES)
+        self.live = reset_set(self.ffe_taps)
+        self.shadow = reset_set(self.ffe_taps)
+        self.armed = False
+        self.armed_source = None
+        self.untrained = True
+        self.blk_mode = 0
+        self.next_mode = 0
+        self.rise_count = 0
+        self.precoding = False
+        self.block_number = 0
+
+        self.delay = [0] * self.ffe_taps
+        self.feedback = [0] * 8
+        self.history0 = 0
+        self.history1 = 0
+        self.locked = False
+        self.pos = 0
+        self.unit = 160 + self.regs[PAYLOAD_LEN]
+        self.phase = 0
+        self.miss = 0
+        self.window = False
+        self.cursor_tag = UNLOCKED_TAG
+
+        self.gain_sum = 0
+        self.gain = 0
+        self.error_sum = 0
+        self.error_power = 0
+
+        self.capture_ok = False
+        self.acc = [c << 12 for c in reset_set(self.ffe_taps)]
+        self.run = None
+        self.run_start_at = None
+        self.run_block_rollback = False
+        self.last_epoch_end = None
+        self.handover_wait = False
+        self.handover_from = None
+        self.handover_set = None
+        self.stream_end = None
+        self.stream_source = None
+        self.rollback_owns = False
+
+        self.slot_valid = 0
+        self.staging_live = False
+        self.counters = {S1_MISSES: 0, ABANDONED: 0, REPORTS_LOST: 0, ROLLBACKS: 0, HANDOVERS: 0}
+        self.report_sent_at = None
+
+        # the builder fills the reference RAM, one word a clock
+        for word in range(REFERENCE_WORDS):
+            data = 0
+            for byte in range(4):
+                data |= lf.S2_BYTES[4 * word + byte] << (8 * byte)
+            self.reference[word] = data
+        self.reference_built_at = cycle + REFERENCE_WORDS
+
+    # registers and RAM windows
+
+    def read(self, address, cycle):
+        if address == ID:
+            return ID_VALUE
+        if address in WRITABLE:
+            return self.regs[address]
+        if address == STATUS:
+            return (int(self.locked) | self.phase << 1 | int(self.untrained) << 2
+                    | int(self.precoding) << 3 | self.blk_mode << 4
+                    | int(self.training()) << 7 | int(self.armed) << 8
+                    | int(cycle >= self.reference_built_at) << 9 | self.next_mode << 10)
+        if address == GAIN:
+            return self.gain
+        if address == ERROR_POWER:
+            return self.error_power
+        if address == BLOCK_NUMBER:
+            return self.block_number
+        if address in self.counters:
+            return self.counters[address]
+        if address == SLOT_VALID:
+            return self.slot_valid
+        if COEF <= address < COEF + self.ncoef:
+            return self.live[address - COEF] & 0xFFFF
+        if CAPTURE_WINDOW <= address < CAPTURE_WINDOW + 4096:
+            value = self.capture[(address >> 10) & 3][address & 1023]
+            assert value is not None, "read of an unwritten capture entry"
+            return value & 0xFF
+        if REFERENCE_WINDOW <= address < REFERENCE_WINDOW + 1024:
+            if cycle < self.reference_built_at:
+                raise RaceError("reference read while the builder runs at %d" % cycle)
+            value = self.reference[(address - REFERENCE_WINDOW) >> 1]
+            assert value is not None, "read of an unwritten reference word"
+            return (value >> (16 * (address & 1))) & 0xFFFF
+        if SNAPSHOT_WINDOW <= address < SNAPSHOT_WINDOW + 512:
+            value = self.snapshot[(address - SNAPSHOT_WINDOW) >> 1]
+            assert value is not None, "read of an unwritten snapshot word"
+            return (value >> (16 * (address & 1))) & 0xFFFF
+        return 0
+
+    def write(self, address, data, cycle):
+        if address in WRITABLE:
+            self.regs[address] = data & WRITABLE[address]
+        elif REFERENCE_WINDOW <= address < REFERENCE_WINDOW + 1024:
+            if self.run is not None or cycle < self.reference_built_at:
+                raise RaceError("reference write during a trainer run at %d" % cycle)
+            word = (address - REFERENCE_WINDOW) >> 1
+            shift = 16 * (address & 1)
+            old = self.reference[word] or 0
+            self.reference[word] = (old & ~(0xFFFF << shift)) | ((data & 0xFFFF) << shift)
+
+    def training(self):
+        return self.run is not None or self.handover_wait or self.stream_source == "handover"
+
+    def bump(self, counter):
+        self.counters[counter] = min(self.counters[counter] + 1, COUNTER_MAX)
+
+    # one sym_clk cycle: the pair of this line becomes the newest
+
+    def step(self, cycle, valid, sample0, sample1):
+        if not valid:
+            sample0 = sample1 = 0
+        self.delay = [sample0, sample1] + self.delay[:-2]
+
+        cursor = self.cursor_tag
+        self.cursor_tag = self.block_timing(cycle, sample0, sample1)
+
+        self.background(cycle)
+        return self.equalize(cycle, cursor)
+
+    def block_timing(self, cycle, sample0, sample1):
+        self.history0 = ((self.history0 << 1) | (sample0 >= 0)) & HISTORY_MASK
+        self.history1 = ((self.history1 << 1) | (sample1 >= 0)) & HISTORY_MASK
+        metric0 = 2 * (128 - (self.history0 ^ S1_PATTERN).bit_count()) - 128
+        metric1 = 2 * (128 - (self.history1 ^ S1_PATTERN).bit_count()) - 128
+        match = max(metric0, metric1) >= self.regs[CORR_THRESH]
+
+        lock_start = False
+        if not self.locked:
+            if not match:
+                return UNLOCKED_TAG
+            self.locked = True
+            self.pos = S1_POSITION
+            self.phase = 0 if metric0 >= metric1 else 1
+            self.unit = 160 + self.regs[PAYLOAD_LEN]
+            self.miss = 0
+            self.block_number = 0
+            self.window = False
+            lock_start = True
+            self.log.append((cycle, "lock", self.phase))
+        else:
+            pos = self.pos + 1
+            if pos >= lf.PERIODS * self.unit:
+                pos = 0
+                self.unit = 160 + self.regs[PAYLOAD_LEN]
+            if pos == S1_WINDOW_OPEN:
+                self.window = True
+            if self.window:
+                if match:
+                    self.log.append((cycle, "window match", pos))
+                    pos = S1_POSITION
+                    self.window = False
+                    self.miss = 0
+                elif pos == S1_WINDOW_CLOSE:
+                    self.window = False
+                    self.miss += 1
+                    self.bump(S1_MISSES)
+                    self.log.append((cycle, "miss", self.miss))
+                    if self.miss >= max(1, self.regs[MISS_LIMIT]):
+                        self.locked = False
+                        self.log.append((cycle, "unlock", None))
+                        self.lose_lock(cycle)
+            self.pos = pos
+
+        segment, period, index = lf.locate(self.pos, self.unit - 160)
+        offset = self.pos % self.unit
+        return (True, self.pos, segment, index, period, offset, self.pos == 0, lock_start)
+
+    # datapath for the cursor symbol
+
+    def equalize(self, cycle, tag):
+        if tag[LOCKED] and tag[POS] == SWAP_POSITION:
+            self.swap_point(cycle)
+
+        ffe = self.ffe_taps
+        live = self.live
+        total = 0
+        for c, x in zip(live, self.delay):
+            total += c * x
+        y = total >> 3
+        feedback = self.feedback
+        for i in range(8):
+            y -= t_term(live[ffe + i], feedback[i])
+        assert -(1 << 21) <= y < (1 << 21)
+
+        if not tag[LOCKED]:
+            self.feedback = [0] + feedback[:7]
+            return 0
+
+        segment = tag[SEGMENT]
+        flags = int(tag[BLOCK_START]) | segment << 1 | int(self.untrained) << 5
+        if segment == lf.PAYLOAD_SEGMENT:
+            level, soft, a = slice_payload(y, self.blk_mode, self.precoding)
+            if self.precoding:
+                flags |= 1 << 4
+        elif segment == lf.HEADER_SEGMENT:
+            level = 1 if y >= 0 else 0
+            soft = soft_value(y)
+            a = 255 if level else -255
+        elif segment == lf.S1_SEGMENT:
+            level = 1 if y >= 0 else 0
+            soft = soft_value(y)
+            a = lf.S1_VALUES[tag[INDEX]]
+        else:
+            level = 0
+            soft = soft_value(y)
+            a = lf.S2_VALUES[tag[INDEX]] if segment == lf.S2_SEGMENT else 0
+        self.feedback = [a] + feedback[:7]
+
+        # gain
+        pos = tag[POS]
+        if 16 <= pos <= S1_POSITION:
+            self.gain_sum += abs(self.delay[2 + self.phase])
+            if pos == S1_POSITION:
+                self.gain = self.gain_sum >> 7
+                self.gain_sum = 0
+
+        # capture
+        period = tag[PERIOD]
+        offset = tag[OFFSET]
+        if period % 2 == 0 and 2 <= period <= 26 and 8 <= offset <= 151:
+            self.capture_write(cycle, 144 * (period // 2 - 1) + offset - 8)
+
+        # error power
+        if tag[BLOCK_START] or tag[LOCK_START]:
+            self.error_sum = 0
+        if segment == lf.S2_SEGMENT:
+            error = clamp(y - 16 * a, -2048, 2047)
+            self.error_sum += error * error
+            if tag[INDEX] == lf.S2_LENGTH - 1:
+                self.verdict(cycle)
+
+        return 1 << 20 | soft << 12 | level << 8 | flags
+
+    def swap_point(self, cycle):
+        self.block_number = (self.block_number + 1) & 0xFFF
+        precode = self.regs[PRECODE]
+        if precode & 0x8000 and (precode & 0xFFF) == self.block_number:
+            self.precoding = bool(precode & 0x4000)
+            self.regs[PRECODE] = precode & 0x7FFF
+        self.blk_mode = self.next_mode
+        if self.stream_end is not None:
+            raise RaceError("swap point during a coefficient stream at %d" % cycle)
+        if self.armed:
+            self.live = list(self.shadow)
+            self.untrained = False
+            self.staging_live = self.armed_source == "handover"
+            if self.armed_source == "rollback":
+                self.rollback_owns = False
+            self.armed = False
+            self.log.append((cycle, "swap", self.armed_source))
+        self.log.append((cycle, "swap point", self.block_number))
+
+    def capture_write(self, cycle, entry):
+        if entry == 0:
+            self.capture_ok = True
+            self.run_block_rollback = False
+        if self.last_epoch_end is not None and abs(cycle - self.last_epoch_end) <= 4:
+            raise RaceError("capture write next to an epoch end at %d" % cycle)
+        if self.run is not None and abs(cycle - self.run["end"]) <= 4:
+            raise RaceError("capture write next to an epoch end at %d" % cycle)
+        for phase in range(2):
+            ram = 2 * phase + (entry >> 10)
+            self.capture[ram][entry & 1023] = self.delay[2 + phase] & 0xFF
+        if self.run is not None:
+            self.abandon(cycle, "capture")
+        if entry == CAPTURE_ENTRIES - 1:
+            self.log.append((cycle, "t0", None))
+            if self.capture_ok:
+                self.run_start_at = cycle + 1
+
+    # verdict, snapshots and rate reports
+
+    def verdict(self, cycle):
+        ep = min(self.error_sum >> 14, 0xFFFF)
+        self.error_power = ep
+        thresholds = [self.regs[MODE_THRESH + m] for m in range(8)]
+        candidate = 0
+        for mode in range(1, 8):
+            if ep <= thresholds[mode]:
+                candidate = mode
+        fade = ep > self.regs[FADE_THRESH]
+        current = self.blk_mode
+        good = not fade and ep <= thresholds[current]
+
+        control = self.regs[CONTROL]
+        if control & 4:
+            self.next_mode = (control >> 4) & 7
+            self.rise_count = 0
+        elif candidate < current:
+            self.next_mode = candidate
+            self.rise_count = 0
+        elif candidate == current:
+            self.next_mode = current
+            self.rise_count = 0
+        else:
+            self.rise_count += 1
+            if self.rise_count >= max(1, self.regs[HYSTERESIS]):
+                self.next_mode = current + 1
+                self.rise_count = 0
+            else:
+                self.next_mode = current
+
+        self.log.append((cycle, "verdict", (ep, candidate, fade, good, current, self.next_mode)))
+        self.rate_report(cycle, fade, ep)
+
+        if good and self.staging_live:
+            for word in range(16):
+                self.snapshot[16 * current + word] = self.snapshot[16 * STAGING_SLOT + word]
+            self.slot_valid |= 1 << current
+            self.staging_live = False
+            self.log.append((cycle, "copy", current))
+
+        if fade and control & 2:
+            for slot in (current, current - 1):
+                if slot >= 0 and self.slot_valid >> slot & 1:
+                    self.rollback(cycle, slot)
+                    break
+            else:
+                self.log.append((cycle, "fade kept", current))
+
+    def rate_report(self, cycle, fade, ep):
+        if self.report_sent_at is not None and cycle < self.report_sent_at:
+            self.bump(REPORTS_LOST)
+            self.log.append((cycle, "report lost", None))
+            return
+        word0 = 0xC000 | int(fade) << 13 | self.next_mode << 10 | (self.block_number & 0x3FF)
+        self.reports.append((cycle, word0, ep))
+        sent = cycle
+        for first, length in self.holdouts:
+            if first <= sent < first + length:
+                sent = first + length
+        self.report_sent_at = sent + 24
+
+    def rollback(self, cycle, slot):
+        values = []
+        for k in range(self.ncoef):
+            word = self.snapshot[16 * slot + k // 2]
+            values.append(sign12(word >> (16 * (k & 1))))
+        if self.run is not None:
+            self.abandon(cycle, "rollback")
+        if self.stream_source == "handover":
+            raise RaceError("rollback during a hand-over stream at %d" % cycle)
+        self.run_block_rollback = True
+        self.rollback_owns = True
+        self.armed = False
+        self.shadow = values
+        self.acc = [v << 12 for v in values]
+        self.stream_source = "rollback"
+        self.stream_end = cycle + self.ncoef + 2
+        self.bump(ROLLBACKS)
+        self.log.append((cycle, "rollback", slot))
+
+    # trainer
+
+    def lose_lock(self, cycle):
+        self.capture_ok = False
+        if self.run is not None:
+            self.abandon(cycle, "lock")
+
+    def abandon(self, cycle, reason):
+        run = self.run
+        self.run = None
+        if reason == "capture":
+            self.bump(ABANDONED)
+        self.log.append((cycle, "abandon", (reason, run["epoch"], run["kept"])))
+        if reason == "capture" and run["kept"]:
+            self.request_handover(cycle + 1)
+
+    def start_epoch(self, cycle):
+        run = self.run
+        phase0 = [sign8(v) for v in self.capture[0] + self.capture[1][:CAPTURE_ENTRIES - 1024]]
+        phase1 = [sign8(v) for v in self.capture[2] + self.capture[3][:CAPTURE_ENTRIES - 1024]]
+        reference = []
+        for word in self.reference[:REFERENCE_WORDS]:
+            reference += [(word >> (8 * b)) & 0xFF for b in range(4)]
+        freeze = self.regs[FREEZE_LO] | self.regs[FREEZE_HI] << 16
+        run["result"] = train_epoch(self.acc, phase0, phase1, reference, self.regs[MU_FFE],
+                                    self.regs[MU_DFE], freeze, self.ffe_taps)
+        run["end"] = run["t0"] + EPOCH_CYCLES * (run["epoch"] + 1)
+
+    def request_handover(self, cycle):
+        self.handover_wait = True
+        self.handover_from = cycle
+
+    def background(self, cycle):
+        if self.stream_end is not None and cycle >= self.stream_end:
+            if self.stream_source == "handover":
+                self.armed = True
+                self.armed_source = "handover"
+                self.bump(HANDOVERS)
+            else:
+                self.armed = True
+                self.armed_source = "rollback"
+            self.log.append((cycle, "stream done", self.stream_source))
+            self.stream_end = None
+            self.stream_source = None
+
+        if self.run_start_at == cycle:
+            self.run_start_at = None
+            blocked = self.run_block_rollback
+            self.run_block_rollback = False
+            epochs = self.regs[TRAIN_EPOCHS]
+            if self.regs[CONTROL] & 1 and epochs and cycle >= self.reference_built_at and not blocked:
+                self.run = {"t0": cycle - 1, "epoch": 0, "kept": 0, "epochs": epochs}
+                self.start_epoch(cycle)
+                self.log.append((cycle, "run", epochs))
+
+        run = self.run
+        if run is not None and cycle == run["end"]:
+            self.last_epoch_end = cycle
+            self.acc = run["result"]
+            run["kept"] += 1
+            run["epoch"] += 1
+            self.log.append((cycle, "epoch kept", run["kept"]))
+            if run["epoch"] >= run["epochs"]:
+                self.run = None
+                self.request_handover(cycle + 1)
+            else:
+                self.start_epoch(cycle + 1)
+
+        if self.handover_wait and cycle >= self.handover_from and not self.rollback_owns \
+                and self.stream_source is None:
+            self.handover_wait = False
+            self.staging_live = False
+            self.armed = False
+            self.handover_set = [w >> 12 for w in self.acc]
+            self.shadow = list(self.handover_set)
+            for word in range(16):
+                data = 0
+                for half in range(2):
+                    k = 2 * word + half
+                    if k < self.ncoef:
+                        data |= (self.handover_set[k] & 0xFFF) << (16 * half)
+                self.snapshot[16 * STAGING_SLOT + word] = data
+            self.stream_source = "handover"
+            self.stream_end = cycle + self.ncoef
+            self.log.append((cycle, "handover", None))
