@@ -184,7 +184,7 @@ def train_epoch(acc, phase0, phase1, reference, mu_ffe, mu_dfe, freeze, ffe_taps
             pending.append(update)
 
         # drain
-        for update in pending[-3:]:
+        for update in pending[-4:]:
             apply(update)
     return work
 
