@@ -1,0 +1,663 @@
+// Decision-feedback half of the live equalizer, stages 5 to 8. Taps 3 to 8 run
+// in transposed form and join the FFE sum in stage 5. Stage 6 adds the tap-2
+// term chosen by decision m-2 and forms 17 first-tap candidates, each folded
+// and sliced, and stage 7 keeps the one chosen by decision m-1. Taps 1 to 3
+// read decided terms from tables that their multipliers rebuild after every
+// swap or mode change, while taps 4 to 8 multiply the decided value directly a
+// cycle later. The same multipliers form the S2 pilot terms ahead of the loop.
+module eq_dfe #(
+  parameter int FFE_TAPS = 16
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+
+  input  logic [FFE_TAPS/4*22-1:0]   group_sum,
+
+  input  logic                       new_locked,
+  input  logic                       new_valid,
+  input  logic [2:0]                 new_seg,
+  input  logic                       new_block_start,
+  input  logic [6:0]                 new_s1_index,
+  input  logic [10:0]                new_s2_index,
+  input  logic                       new_s2_last,
+  input  logic                       new_lock_start,
+
+  input  logic [2:0]                 blk_mode,
+  input  logic                       blk_precode,
+  input  logic                       untrained,
+
+  input  logic                       coef_we,
+  input  logic [4:0]                 coef_index,
+  input  logic [11:0]                coef_value,
+  input  logic                       swap,
+
+  input  logic [4:0]                 coef_rd_index,
+  output logic [11:0]                coef_rd_value,
+
+  output logic                       dec_valid,
+  output logic [7:0]                 dec_soft,
+  output logic [3:0]                 dec_level,
+  output logic [5:0]                 dec_flags,
+
+  output logic                       meas_valid,
+  output logic [21:0]                meas_y,
+  output logic [8:0]                 meas_a,
+  output logic                       meas_clear,
+  output logic                       meas_last
+);
+
+  localparam int GROUPS = FFE_TAPS / 4;
+
+  localparam logic [2:0] SEG_GUARD   = 3'd0;
+  localparam logic [2:0] SEG_S1      = 3'd1;
+  localparam logic [2:0] SEG_S2      = 3'd2;
+  localparam logic [2:0] SEG_HEADER  = 3'd3;
+  localparam logic [2:0] SEG_PAYLOAD = 3'd4;
+
+  // feedback classes
+  localparam logic [1:0] FB_ZERO  = 2'd0;
+  localparam logic [1:0] FB_KNOWN = 2'd1;
+  localparam logic [1:0] FB_HDR   = 2'd2;
+  localparam logic [1:0] FB_PAY   = 2'd3;
+
+  // pilot generator, S1 bit i is bit i of S1_BITS
+  localparam logic [24:0]  PILOT_SEED = 25'h0AC2B4B;
+  localparam logic [127:0] S1_BITS    = 128'h188787604a9180216449367d96511d67;
+
+  // ---------------------------------------------------------------------------
+  // Tags are taken as a symbol enters the cursor and move with it. Mode,
+  // precoding and untrained are taken during the cursor cycle, so the pair
+  // that enters the cursor at a swap edge already gets the new values.
+  // ---------------------------------------------------------------------------
+
+  logic        cur_locked;
+  logic        cur_valid;
+  logic [2:0]  cur_seg;
+  logic        cur_block_start;
+  logic [6:0]  cur_s1_index;
+  logic [10:0] cur_s2_index;
+  logic        cur_s2_last;
+  logic        cur_lock_start;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cur_locked      <= 1'b0;
+      cur_valid       <= 1'b0;
+      cur_seg         <= SEG_GUARD;
+      cur_block_start <= 1'b0;
+      cur_s1_index    <= '0;
+      cur_s2_index    <= '0;
+      cur_s2_last     <= 1'b0;
+      cur_lock_start  <= 1'b0;
+    end else begin
+      cur_locked      <= new_locked;
+      cur_valid       <= new_valid;
+      cur_seg         <= new_seg;
+      cur_block_start <= new_block_start;
+      cur_s1_index    <= new_s1_index;
+      cur_s2_index    <= new_s2_index;
+      cur_s2_last     <= new_s2_last;
+      cur_lock_start  <= new_lock_start;
+    end
+  end
+
+  typedef struct packed {
+    logic       valid;          // locked and rx_valid
+    logic [2:0] seg;
+    logic       block_start;
+    logic       precoded;
+    logic       untrained;
+    logic [1:0] fb_class;
+    logic       s1_bit;
+    logic [7:0] pilot;          // S2 byte
+    logic       zero_level;
+    logic       fold;
+    logic [1:0] level_shift;    // 4 - log2(levels)
+    logic       meas;
+    logic       meas_clear;
+    logic       meas_last;
+  } tag_t;
+
+  tag_t cur_tag;
+  tag_t tag3;
+  tag_t tag4;
+  tag_t tag5;
+  tag_t tag6;
+  tag_t tag7;
+
+  logic cur_is_s1;
+  logic cur_is_s2;
+  logic cur_is_header;
+  logic cur_is_payload;
+
+  // S2 pilot, one byte a symbol, restarted from the seed at S2 symbol 0
+  logic [24:0] pilot_state;
+  logic [24:0] pilot_base;
+  logic [7:0]  pilot_byte;
+
+  always_comb begin
+    pilot_base = (cur_s2_index == '0) ? PILOT_SEED : pilot_state;
+    for (int t = 0; t < 8; t++) begin
+      pilot_byte[7-t] = pilot_base[24-t] ^ pilot_base[21-t];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pilot_state <= PILOT_SEED;
+    end else if (cur_locked && cur_is_s2) begin
+      pilot_state <= {pilot_base[16:0], pilot_byte};
+    end
+  end
+
+  always_comb begin
+    cur_is_s1      = cur_seg == SEG_S1;
+    cur_is_s2      = cur_seg == SEG_S2;
+    cur_is_header  = cur_seg == SEG_HEADER;
+    cur_is_payload = cur_seg == SEG_PAYLOAD;
+
+    cur_tag.valid       = cur_locked && cur_valid;
+    cur_tag.seg         = cur_seg;
+    cur_tag.block_start = cur_block_start;
+    cur_tag.precoded    = cur_is_payload && blk_precode;
+    cur_tag.untrained   = untrained;
+    cur_tag.s1_bit      = S1_BITS[cur_s1_index];
+    cur_tag.pilot       = pilot_byte;
+    cur_tag.zero_level  = !(cur_is_s1 || cur_is_header || cur_is_payload);
+    cur_tag.fold        = cur_is_payload && blk_precode;
+    cur_tag.level_shift = cur_is_payload ? 2'd3 - blk_mode[2:1] : 2'd3;
+    cur_tag.meas        = cur_locked && cur_is_s2;
+    cur_tag.meas_clear  = cur_locked && (cur_block_start || cur_lock_start);
+    cur_tag.meas_last   = cur_locked && cur_is_s2 && cur_s2_last;
+
+    if (!cur_locked) begin
+      cur_tag.fb_class = FB_ZERO;
+    end else if (cur_is_s2) begin
+      cur_tag.fb_class = FB_KNOWN;
+    end else if (cur_is_s1 || cur_is_header) begin
+      cur_tag.fb_class = FB_HDR;
+    end else if (cur_is_payload && !blk_precode) begin
+      cur_tag.fb_class = FB_PAY;
+    end else begin
+      cur_tag.fb_class = FB_ZERO;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag3 <= '0;
+      tag4 <= '0;
+      tag5 <= '0;
+      tag6 <= '0;
+      tag7 <= '0;
+    end else begin
+      tag3 <= cur_tag;
+      tag4 <= tag3;
+      tag5 <= tag4;
+      tag6 <= tag5;
+      tag7 <= tag6;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // DFE coefficients
+  // ---------------------------------------------------------------------------
+
+  logic [11:0] b_shadow [1:8];
+  logic [11:0] b_live   [1:8];
+  logic        swap_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 1; i <= 8; i++) begin
+        b_shadow[i] <= '0;
+        b_live[i]   <= '0;
+      end
+      swap_q <= 1'b0;
+    end else begin
+      for (int i = 1; i <= 8; i++) begin
+        if (coef_we && coef_index == 5'(FFE_TAPS + i - 1)) begin
+          b_shadow[i] <= coef_value;
+        end
+        if (swap) begin
+          b_live[i] <= b_shadow[i];
+        end
+      end
+      swap_q <= swap;
+    end
+  end
+
+  always_comb begin
+    coef_rd_value = '0;
+    for (int i = 1; i <= 8; i++) begin
+      if (coef_rd_index == 5'(FFE_TAPS + i - 1)) begin
+        coef_rd_value = b_live[i];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Table builder. After a swap or a mode change the builder walks the levels
+  // in code order (header -255, header +255, payload 0 to M-1) through the
+  // multipliers of taps 1 to 3, in slots that carry no S2 symbol. Tap 1 keeps
+  // every level. Taps 2 and 3 keep the positive levels only, and a negative
+  // level is read back as the complement with an inexact-floor correction.
+  // ---------------------------------------------------------------------------
+
+  logic       building;
+  logic [4:0] build_step;
+  logic [1:0] build_mode;
+  logic       build_start;
+  logic       build_slot;
+  logic [4:0] build_levels;
+  logic [3:0] build_j;
+
+  logic signed [5:0] build_odd;
+  logic signed [9:0] build_level;
+  logic              build_pos_write;
+  logic [3:0]        build_pos_addr;
+
+  always_comb begin
+    build_start  = swap_q || (blk_mode[2:1] != build_mode);
+    build_slot   = building && !build_start && tag4.fb_class != FB_KNOWN;
+    build_levels = 5'd2 << build_mode;
+
+    build_j     = 4'(build_step - 5'd2);
+    build_odd   = 6'(build_j) * 6'sd2 + 6'sd1 - 6'(build_levels);
+    build_level = 10'(build_odd) <<< (3'd7 - 3'(build_mode));
+    if (build_step == 5'd0) begin
+      build_level = -10'sd255;
+    end else if (build_step == 5'd1) begin
+      build_level = 10'sd255;
+    end
+
+    build_pos_write = (build_step == 5'd1) || (build_step >= 5'd2 && {1'b0, build_j} >= (build_levels >> 1));
+    build_pos_addr  = (build_step == 5'd1) ? 4'd8 : 4'(build_j - 4'(build_levels >> 1));
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      building   <= 1'b1;
+      build_step <= '0;
+      build_mode <= '0;
+    end else if (build_start) begin
+      building   <= 1'b1;
+      build_step <= '0;
+      build_mode <= blk_mode[2:1];
+    end else if (build_slot) begin
+      build_step <= build_step + 5'd1;
+      if (build_step == build_levels + 5'd1) begin
+        building <= 1'b0;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Pilot multipliers of taps 1 to 3. A slot carries the negated S2 value of
+  // its symbol or one builder level, and the products are ready at the edge
+  // that starts the symbol's stage-7 cycle.
+  // ---------------------------------------------------------------------------
+
+  typedef struct packed {
+    logic       build;
+    logic [4:0] entry;          // tap-1 table entry
+    logic       pos_write;      // taps 2 and 3
+    logic [3:0] pos_addr;
+    logic [8:0] x1;             // tap-1 multiplier input
+    logic [8:0] x;              // taps 2 and 3 multiplier input
+  } feed_t;
+
+  feed_t      feed_next;
+  feed_t      feed3;
+  logic [8:0] pilot4;
+  logic [8:0] pilot_neg;
+
+  always_comb begin
+    pilot_neg = {tag4.pilot[7], ~tag4.pilot[6:0], 1'b1};
+
+    feed_next           = '0;
+    feed_next.build     = build_slot;
+    feed_next.entry     = build_step;
+    feed_next.pos_write = build_pos_write;
+    feed_next.pos_addr  = build_pos_addr;
+    if (build_slot) begin
+      feed_next.x1 = 9'(-build_level);
+      feed_next.x  = 9'(build_level);
+    end else begin
+      feed_next.x1 = pilot_neg;
+      feed_next.x  = pilot_neg;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      feed3  <= '0;
+      pilot4 <= '0;
+    end else begin
+      feed3  <= feed_next;
+      pilot4 <= feed3.x;
+    end
+  end
+
+  // products (b x x) >>> 6 and the inexact-floor bit
+  logic signed [20:0] product [1:8];
+  logic [8:0]         fb_value;
+
+  assign product[1] = $signed(b_live[1]) * $signed(feed3.x1);
+  assign product[2] = $signed(b_live[2]) * $signed(feed3.x);
+  assign product[3] = $signed(b_live[3]) * $signed(feed3.x);
+
+  always_comb begin
+    for (int i = 4; i <= 8; i++) begin
+      product[i] = $signed(b_live[i]) * $signed(fb_value);
+    end
+  end
+
+  // known terms of taps 1 to 3, decided and known terms of taps 4 to 8
+  logic [13:0] prod_val [1:8];
+  logic        prod_cin [1:8];
+
+  always_ff @(posedge clk) begin
+    for (int i = 1; i <= 8; i++) begin
+      prod_val[i] <= product[i][19:6];
+      prod_cin[i] <= |product[i][5:0];
+    end
+  end
+
+  // term tables
+  logic [13:0] tap1_val [18];
+  logic        tap1_cin [18];
+  logic [13:0] pos_val  [2:3][9];
+  logic        pos_cin  [2:3][9];
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 18; e++) begin
+      if (feed3.build && feed3.entry == 5'(e)) begin
+        tap1_val[e] <= product[1][19:6];
+        tap1_cin[e] <= |product[1][5:0];
+      end
+    end
+    for (int i = 2; i <= 3; i++) begin
+      for (int e = 0; e < 9; e++) begin
+        if (feed3.build && feed3.pos_write && feed3.pos_addr == 4'(e)) begin
+          pos_val[i][e] <= product[i][19:6];
+          pos_cin[i][e] <= |product[i][5:0];
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Decision register (stage 7). Besides the decision it holds the feedback
+  // of the symbol for every tap, each kept as -T(b, a) = val + cin: the tap-2
+  // and tap-3 terms already read from their tables, the candidate select for
+  // the next symbol and the negated level for the multipliers of taps 4 to 8.
+  // ---------------------------------------------------------------------------
+
+  logic [3:0]  dec_j;
+  logic [7:0]  dec_s;
+  logic [16:0] fb_sel;
+  logic [13:0] term_val [2:3];
+  logic        term_cin [2:3];
+
+  // transposed chain of taps 5 to 8, one cycle behind the decisions
+  logic [16:0] chain [5:8];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 5; k <= 8; k++) begin
+        chain[k] <= '0;
+      end
+    end else begin
+      chain[8] <= 17'($signed(prod_val[8])) + 17'(prod_cin[8]);
+      for (int k = 5; k < 8; k++) begin
+        chain[k] <= chain[k+1] + 17'($signed(prod_val[k])) + 17'(prod_cin[k]);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 5: F = (sum of group sums) >>> 3, less taps 3 to 8
+  // ---------------------------------------------------------------------------
+
+  logic [24:0] stage5_sum;
+  logic [21:0] stage5_q;
+
+  always_comb begin
+    stage5_sum = {{8{term_val[3][13]}}, term_val[3], 3'b000}
+               + {21'd0, term_cin[3], 3'b000}
+               + {{8{prod_val[4][13]}}, prod_val[4], 3'b000}
+               + {21'd0, prod_cin[4], 3'b000}
+               + {{5{chain[5][16]}}, chain[5], 3'b000};
+    for (int g = 0; g < GROUPS; g++) begin
+      stage5_sum = stage5_sum + 25'($signed(group_sum[22*g +: 22]));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage5_q <= stage5_sum[24:3];
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 6: tap-2 term, 17 first-tap candidates, fold and slice. Taps 1 and 2
+  // move Y by at most 16320, so a stage-5 value beyond +/-32768 saturates every
+  // candidate with its own sign, and otherwise 17 bits of each candidate are
+  // exact. The full Y of candidate 16 goes to the error measurement.
+  // ---------------------------------------------------------------------------
+
+  // The level shift and saturation values are formed before the range check
+  // arrives, which comes last out of the candidate adder.
+  function automatic logic [11:0] slice(input logic in_range, input logic negative,
+                                        input logic [7:0] y_mid, input tag_t tag);
+    logic [3:0] level_in;
+    logic [3:0] level_sat;
+    logic [7:0] soft_sat;
+    logic       take_y;
+    level_in  = {~y_mid[7], y_mid[6:4]} >> tag.level_shift;
+    level_sat = negative ? 4'h0 : (4'hf >> tag.level_shift);
+    soft_sat  = negative ? 8'h80 : 8'h7f;
+    take_y    = tag.fold || in_range;
+    if (tag.zero_level) begin
+      return {4'h0, take_y ? y_mid : soft_sat};
+    end
+    return take_y ? {level_in, y_mid} : {level_sat, soft_sat};
+  endfunction
+
+  logic [13:0] cand_val [17];
+  logic        cand_cin [17];
+
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      if (tag6.fb_class == FB_HDR && j < 2) begin
+        cand_val[j] = tap1_val[j];
+        cand_cin[j] = tap1_cin[j];
+      end else begin
+        cand_val[j] = tap1_val[j+2];
+        cand_cin[j] = tap1_cin[j+2];
+      end
+    end
+    if (tag6.fb_class == FB_KNOWN) begin
+      cand_val[16] = prod_val[1];
+      cand_cin[16] = prod_cin[1];
+    end else begin
+      cand_val[16] = '0;
+      cand_cin[16] = 1'b0;
+    end
+  end
+
+  // one carry-save layer, then one carry-propagate add per candidate
+  logic        stage5_out;
+  logic [21:0] tap2_ext;
+  logic [21:0] cand_ext   [17];
+  logic [21:0] save_sum   [17];
+  logic [21:0] save_carry [17];
+  logic [22:0] cand_full  [17];
+  logic [21:0] cand_y     [17];
+  logic [11:0] cand_dec   [17];
+
+  always_comb begin
+    stage5_out = stage5_q[21:15] != {7{stage5_q[21]}};
+    tap2_ext   = 22'($signed(term_val[2]));
+    for (int j = 0; j < 17; j++) begin
+      cand_ext[j]   = 22'($signed(cand_val[j]));
+      save_sum[j]   = stage5_q ^ tap2_ext ^ cand_ext[j];
+      save_carry[j] = (stage5_q & tap2_ext) | (stage5_q & cand_ext[j]) | (tap2_ext & cand_ext[j]);
+      cand_full[j]  = {save_sum[j], 1'b1} + {save_carry[j][20:0], term_cin[2], cand_cin[j]};
+      cand_y[j]     = cand_full[j][22:1];
+      cand_dec[j]   = slice(!stage5_out && cand_y[j][16:12] == {5{cand_y[j][16]}},
+                            stage5_out ? stage5_q[21] : cand_y[j][16], cand_y[j][12:5], tag5);
+    end
+  end
+
+  logic [11:0] cand_q [17];
+  logic [21:0] known_y_q;
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 17; j++) begin
+      cand_q[j] <= cand_dec[j];
+    end
+    known_y_q <= cand_y[16];
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 7: decision m-1 picks the candidate, and the feedback of symbol m
+  // is formed for the decision register
+  // ---------------------------------------------------------------------------
+
+  logic [11:0] pick;
+  logic [3:0]  pick_j;
+  logic [3:0]  next_j;
+  logic        next_pos;
+  logic [2:0]  next_idx;
+  logic [3:0]  next_entry;
+  logic        next_decided;
+  logic [8:0]  next_value;
+  logic [16:0] next_sel;
+  logic [18:0] next_pick;
+  logic [13:0] next_term_val [2:3];
+  logic        next_term_cin [2:3];
+
+  always_comb begin
+    pick = '0;
+    for (int k = 0; k < 17; k++) begin
+      pick = pick | ({12{fb_sel[k]}} & cand_q[k]);
+    end
+    pick_j       = pick[11:8];
+    next_j       = (tag6.seg == SEG_S1) ? {3'b000, tag6.s1_bit} : pick_j;
+    next_decided = tag6.fb_class[1];
+
+    // sign, magnitude index and negated value of the level
+    case (tag6.level_shift)
+      2'd0: begin
+        next_pos   = next_j[3];
+        next_idx   = next_j[2:0] ^ {3{~next_j[3]}};
+        next_value = {next_j[3], ~next_j[2:0], 5'b10000};
+      end
+      2'd1: begin
+        next_pos   = next_j[2];
+        next_idx   = {1'b0, next_j[1:0] ^ {2{~next_j[2]}}};
+        next_value = {next_j[2], ~next_j[1:0], 6'b100000};
+      end
+      2'd2: begin
+        next_pos   = next_j[1];
+        next_idx   = {2'b00, next_j[0] ^ ~next_j[1]};
+        next_value = {next_j[1], ~next_j[0], 7'b1000000};
+      end
+      default: begin
+        next_pos   = next_j[0];
+        next_idx   = 3'd0;
+        next_value = {next_j[0], 8'b10000000};
+      end
+    endcase
+
+    case (tag6.fb_class)
+      FB_HDR:   next_value = next_j[0] ? 9'h101 : 9'h0ff;
+      FB_KNOWN: next_value = pilot4;
+      FB_ZERO:  next_value = 9'h000;
+      default:  ;
+    endcase
+    next_entry = (tag6.fb_class == FB_HDR) ? 4'd8 : {1'b0, next_idx};
+
+    for (int k = 0; k < 16; k++) begin
+      next_sel[k] = next_decided && next_j == 4'(k);
+    end
+    next_sel[16] = !next_decided;
+
+    for (int e = 0; e < 9; e++) begin
+      next_pick[e]   = next_decided && next_pos && next_entry == 4'(e);
+      next_pick[9+e] = next_decided && !next_pos && next_entry == 4'(e);
+    end
+    next_pick[18] = tag6.fb_class == FB_KNOWN;
+
+    // table read for taps 2 and 3
+    for (int i = 2; i <= 3; i++) begin
+      next_term_val[i] = {14{next_pick[18]}} & prod_val[i];
+      next_term_cin[i] = next_pick[18] & prod_cin[i];
+      for (int e = 0; e < 9; e++) begin
+        next_term_val[i] = next_term_val[i] | ({14{next_pick[e]}} & ~pos_val[i][e]) | ({14{next_pick[9+e]}} & pos_val[i][e]);
+        next_term_cin[i] = next_term_cin[i] | next_pick[e] | (next_pick[9+e] & pos_cin[i][e]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dec_j    <= '0;
+      dec_s    <= '0;
+      fb_sel   <= '0;
+      fb_value <= '0;
+      for (int i = 2; i <= 3; i++) begin
+        term_val[i] <= '0;
+        term_cin[i] <= 1'b0;
+      end
+    end else begin
+      dec_j    <= pick_j;
+      dec_s    <= pick[7:0];
+      fb_sel   <= next_sel;
+      fb_value <= next_value;
+      for (int i = 2; i <= 3; i++) begin
+        term_val[i] <= next_term_val[i];
+        term_cin[i] <= next_term_cin[i];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 8: east port register
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dec_valid <= 1'b0;
+      dec_soft  <= '0;
+      dec_level <= '0;
+      dec_flags <= '0;
+    end else begin
+      dec_valid <= tag7.valid;
+      dec_soft  <= tag7.valid ? dec_s : 8'd0;
+      dec_level <= tag7.valid ? dec_j : 4'd0;
+      dec_flags <= tag7.valid ? {tag7.untrained, tag7.precoded, tag7.seg, tag7.block_start} : 6'd0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Error measurement: Y and pilot value of every locked S2 symbol
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      meas_valid <= 1'b0;
+      meas_clear <= 1'b0;
+      meas_last  <= 1'b0;
+      meas_a     <= '0;
+    end else begin
+      meas_valid <= tag5.meas;
+      meas_clear <= tag5.meas_clear;
+      meas_last  <= tag5.meas_last;
+      meas_a     <= {~feed3.x[8:1], 1'b1};
+    end
+  end
+
+  assign meas_y = known_y_q;
+
+endmodule

@@ -1,0 +1,252 @@
+// Packet link between sys_clk and the sym_clk register file.
+//
+// The sys_clk half parses request packets into held words and flips a request toggle. The sym_clk
+// half sees the toggle through eq_sync, passes the request to the register file and flips the
+// acknowledge toggle when it is done, with read data in a held word of its own. Rate reports cross
+// the same way in their own held words, and the sender puts out read responses ahead of reports.
+// Held words have no reset, so a request that was seen completes intact across a reset of the
+// other side, while each half is reset by both domains' resets.
+
+module eq_link (
+  // sys_clk half
+  input  logic        sys_clk,
+  input  logic        sys_rst_n,
+  input  logic        cfg_in_valid,
+  output logic        cfg_in_ready,
+  input  logic [15:0] cfg_in_data,
+  output logic        cfg_out_valid,
+  input  logic        cfg_out_ready,
+  output logic [15:0] cfg_out_data,
+
+  // sym_clk half
+  input  logic        sym_clk,
+  input  logic        sym_rst_n,
+  input  logic        req_ready,
+  output logic        req_valid,
+  output logic        req_write,
+  output logic [13:0] req_addr,
+  output logic [15:0] req_data,
+  input  logic        req_done,
+  input  logic [15:0] req_rdata,
+  input  logic        report_valid,
+  input  logic [15:0] report_word0,
+  input  logic [15:0] report_word1,
+  output logic        report_lost
+);
+
+  // held words, no reset
+  logic        hold_write;
+  logic [13:0] hold_addr;
+  logic [15:0] hold_data;
+  logic [15:0] hold_rdata;
+  logic [15:0] hold_report0;
+  logic [15:0] hold_report1;
+
+  // toggles and their synchronized copies
+  logic req_toggle;
+  logic req_toggle_sym;
+  logic ack_toggle;
+  logic ack_toggle_sys;
+  logic report_toggle;
+  logic report_toggle_sys;
+  logic report_ack;
+  logic report_ack_sym;
+
+  eq_sync u_req_sync (
+    .clk   (sym_clk),
+    .rst_n (sym_rst_n),
+    .d     (req_toggle),
+    .q     (req_toggle_sym)
+  );
+
+  eq_sync u_ack_sync (
+    .clk   (sys_clk),
+    .rst_n (sys_rst_n),
+    .d     (ack_toggle),
+    .q     (ack_toggle_sys)
+  );
+
+  eq_sync u_report_sync (
+    .clk   (sys_clk),
+    .rst_n (sys_rst_n),
+    .d     (report_toggle),
+    .q     (report_toggle_sys)
+  );
+
+  eq_sync u_report_ack_sync (
+    .clk   (sym_clk),
+    .rst_n (sym_rst_n),
+    .d     (report_ack),
+    .q     (report_ack_sym)
+  );
+
+  // ---------------------------------------------------------------- sys_clk half
+
+  typedef enum logic [1:0] {
+    IN_HEADER,
+    IN_DATA,
+    IN_WAIT,
+    IN_RESPONSE
+  } in_state_t;
+
+  typedef enum logic [2:0] {
+    OUT_IDLE,
+    OUT_RESPONSE0,
+    OUT_RESPONSE1,
+    OUT_REPORT0,
+    OUT_REPORT1
+  } out_state_t;
+
+  in_state_t  in_state;
+  out_state_t out_state;
+  logic       live;
+  logic       in_take;
+  logic       out_take;
+  logic       request_open;
+  logic       response_wait;
+  logic       report_wait;
+
+  assign cfg_in_ready = live && (in_state == IN_HEADER || in_state == IN_DATA);
+  assign in_take = cfg_in_valid && cfg_in_ready;
+  assign out_take = cfg_out_valid && cfg_out_ready;
+  assign request_open = req_toggle != ack_toggle_sys;
+  assign response_wait = in_state == IN_RESPONSE;
+  assign report_wait = report_toggle_sys != report_ack;
+
+  // request held words
+  always_ff @(posedge sys_clk) begin
+    if (in_take && in_state == IN_HEADER) begin
+      hold_write <= !cfg_in_data[15];
+      hold_addr <= cfg_in_data[13:0];
+    end
+    if (in_take && in_state == IN_DATA) begin
+      hold_data <= cfg_in_data;
+    end
+  end
+
+  // packet parser
+  always_ff @(posedge sys_clk or negedge sys_rst_n) begin
+    if (!sys_rst_n) begin
+      live <= 1'b0;
+      in_state <= IN_HEADER;
+      req_toggle <= 1'b0;
+    end else begin
+      live <= 1'b1;
+      case (in_state)
+        IN_HEADER: begin
+          if (in_take && cfg_in_data[15:14] == 2'b01) begin
+            in_state <= IN_DATA;
+          end else if (in_take && cfg_in_data[15:14] == 2'b10) begin
+            in_state <= IN_WAIT;
+            req_toggle <= !req_toggle;
+          end
+        end
+        IN_DATA: begin
+          if (in_take) begin
+            in_state <= IN_WAIT;
+            req_toggle <= !req_toggle;
+          end
+        end
+        IN_WAIT: begin
+          if (!request_open) begin
+            in_state <= hold_write ? IN_HEADER : IN_RESPONSE;
+          end
+        end
+        default: begin
+          if (out_take && out_state == OUT_RESPONSE1) begin
+            in_state <= IN_HEADER;
+          end
+        end
+      endcase
+    end
+  end
+
+  // sender
+  always_ff @(posedge sys_clk or negedge sys_rst_n) begin
+    if (!sys_rst_n) begin
+      out_state <= OUT_IDLE;
+      cfg_out_valid <= 1'b0;
+      cfg_out_data <= 16'd0;
+      report_ack <= 1'b0;
+    end else begin
+      case (out_state)
+        OUT_IDLE: begin
+          if (response_wait) begin
+            out_state <= OUT_RESPONSE0;
+            cfg_out_valid <= 1'b1;
+            cfg_out_data <= {2'b10, hold_addr};
+          end else if (report_wait) begin
+            out_state <= OUT_REPORT0;
+            cfg_out_valid <= 1'b1;
+            cfg_out_data <= hold_report0;
+          end
+        end
+        OUT_RESPONSE0: begin
+          if (out_take) begin
+            out_state <= OUT_RESPONSE1;
+            cfg_out_data <= hold_rdata;
+          end
+        end
+        OUT_REPORT0: begin
+          if (out_take) begin
+            out_state <= OUT_REPORT1;
+            cfg_out_data <= hold_report1;
+          end
+        end
+        default: begin
+          if (out_take) begin
+            out_state <= OUT_IDLE;
+            cfg_out_valid <= 1'b0;
+            if (out_state == OUT_REPORT1) begin
+              report_ack <= !report_ack;
+            end
+          end
+        end
+      endcase
+    end
+  end
+
+  // ---------------------------------------------------------------- sym_clk half
+
+  logic req_seen;
+  logic report_busy;
+
+  // A new request waits until the register file has finished any request from before a reset.
+  assign req_valid = req_toggle_sym != req_seen && req_ready;
+  assign req_write = hold_write;
+  assign req_addr = hold_addr;
+  assign req_data = hold_data;
+  assign report_busy = report_toggle != report_ack_sym;
+  assign report_lost = report_valid && report_busy;
+
+  always_ff @(posedge sym_clk) begin
+    if (req_done) begin
+      hold_rdata <= req_rdata;
+    end
+    if (report_valid && !report_busy) begin
+      hold_report0 <= report_word0;
+      hold_report1 <= report_word1;
+    end
+  end
+
+  always_ff @(posedge sym_clk or negedge sym_rst_n) begin
+    if (!sym_rst_n) begin
+      req_seen <= 1'b0;
+      ack_toggle <= 1'b0;
+      report_toggle <= 1'b0;
+    end else begin
+      if (req_valid) begin
+        req_seen <= req_toggle_sym;
+      end
+      // The acknowledge follows the last request seen, so a completion left over from before a
+      // reset leaves it unchanged.
+      if (req_done) begin
+        ack_toggle <= req_seen;
+      end
+      if (report_valid && !report_busy) begin
+        report_toggle <= !report_toggle;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,36 @@
+// 256 x 32 single-port RAM with byte writes on port 0 of the OpenRAM macro, with a registered read.
+
+module eq_sram_256x32 (
+  input  logic        clk,
+  input  logic        test_mode,
+  input  logic        select,
+  input  logic        write,
+  input  logic [3:0]  mask,
+  input  logic [7:0]  addr,
+  input  logic [31:0] wdata,
+  output logic [31:0] rdata
+);
+
+  logic [31:0] dout;
+
+  // Port 1 is tied off with its clock held low, so it adds no clock sink and no timing arcs.
+  sky130_sram_1kbyte_1rw1r_32x256_8 u_sram (
+    .clk0   (clk),
+    .csb0   (!select || test_mode),
+    .web0   (!write),
+    .wmask0 (mask),
+    .addr0  (addr),
+    .din0   (wdata),
+    .dout0  (dout),
+    .clk1   (1'b0),
+    .csb1   (1'b1),
+    .addr1  (8'd0),
+    .dout1  ()
+  );
+
+  // read data arrives after the falling edge
+  always_ff @(posedge clk) begin
+    rdata <= dout;
+  end
+
+endmodule
