@@ -116,6 +116,8 @@ Ports
      - scan chains 0 to 7; ``scan_out`` is 0 in the RTL until chains are stitched
 
 When ``dec_valid`` is low, ``dec_soft``, ``dec_level`` and ``dec_flags`` are 0.
+While ``cfg_out_valid`` is low, ``cfg_out_data`` holds the last word sent, or 0
+after a reset.
 
 .. list-table:: ``dec_flags``
    :header-rows: 1
@@ -386,3 +388,6 @@ Requests that meet
    * - sym_clk reset during a request
      - the sys_clk side's request and any response are dropped, and the
        register file returns to its reset values
+   * - either reset between the two words of a write
+     - the sys_clk side is reset with it, so the half-taken packet is dropped
+       and the first word taken after the reset starts a new packet

@@ -339,6 +339,12 @@ def sym_reset():
     current.read(reset + 800, rx.CAPTURE_WINDOW + 100)
     current.read(reset + 1100, rx.SNAPSHOT_WINDOW + 2 * 16 * rx.STAGING_SLOT)
     current.read(reset + 1400, rx.STATUS)
+
+    # status and counters back at their reset values until the relock
+    after_reset = [rx.BLOCK_NUMBER, rx.ERROR_POWER, rx.SLOT_VALID, rx.GAIN, rx.S1_MISSES,
+                   rx.HANDOVERS, rx.CONTROL, rx.TRAIN_EPOCHS, rx.COEF + 2, rx.COEF + rx.FFE_TAPS]
+    for number, address in enumerate(after_reset):
+        current.read(reset + 1700 + 300 * number, address)
     current.read(current.line(4, 9000), rx.BLOCK_NUMBER)
     return current
 
@@ -438,6 +444,10 @@ def registers():
     current.read(current.line(2, 5900), rx.REFERENCE_WINDOW + 2 * word)
     current.write(current.line(2, 6200), rx.REFERENCE_WINDOW + 2 * word + 1, original)
     current.read(current.line(2, 6500), rx.REFERENCE_WINDOW + 2 * word + 1)
+
+    # unused addresses that differ from used ones in one bit read 0
+    for number, address in enumerate([0x061, 0x0A1, 0x121, 0x221, 0x421, 0x821, 0x062, 0x0C2]):
+        current.read(current.line(2, 6800 + 300 * number), address)
 
     # capture and snapshot RAM
     current.read(current.line(2, 12000), rx.CAPTURE_WINDOW + 1000)
