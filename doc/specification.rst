@@ -337,7 +337,8 @@ bits. For the newest pair ``n`` and phase ``p``, ``h_p(i)`` is 1 when sample
 
     metric_p(n) = 2 x (number of i in 0..127 with h_p(i) = b_(127 - i)) - 128
 
-A match is ``max(metric_0, metric_1) >= CORR_THRESH`` (reset 96).
+A match is ``max(metric_0, metric_1) >= CORR_THRESH`` (reset 96). After a
+reset the history holds zero samples, so every ``h_p(i)`` starts at 1.
 
 Search
   While not locked, the first pair with a match is taken as S1 symbol 127,

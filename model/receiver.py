@@ -226,8 +226,8 @@ class Receiver:
 
         self.delay = [0] * self.ffe_taps
         self.feedback = [0] * 8
-        self.history0 = 0
-        self.history1 = 0
+        self.history0 = HISTORY_MASK
+        self.history1 = HISTORY_MASK
         self.locked = False
         self.pos = 0
         self.unit = 160 + self.regs[PAYLOAD_LEN]
