@@ -2,7 +2,7 @@
 
 from . import lineformat as lf
 
-FFE_TAPS = 16
+FFE_TAPS = 12
 
 # register addresses
 ID = 0x00

@@ -1,7 +1,7 @@
 // Bluetail-EQ adaptive receive equalizer, top level.
 
 module bluetail_eq #(
-  parameter int FFE_TAPS = 16
+  parameter int FFE_TAPS = 12
 ) (
   input  logic        sym_clk,
   input  logic        sym_rst_n,

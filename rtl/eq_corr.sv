@@ -98,7 +98,8 @@ module eq_corr (
 
   // Agreement counts per phase. In a cycle with pair k newest, the group registers take the terms of
   // pair k + 2 from pairs k - 124 to k, and the early count adds pair k + 1 to them. The history
-  // resets to all ones, which is what zero samples give.
+  // resets to all ones, which is what zero samples give. The counts reset to zero, which cannot
+  // match, and refill from the history within two cycles.
   logic [1:0][7:0] agree_count;
   logic [1:0]      match;
 

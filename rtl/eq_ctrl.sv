@@ -7,7 +7,7 @@
 // arm a swap once a whole set is in the shadows, and run the swap-point sequence.
 
 module eq_ctrl #(
-  parameter int FFE_TAPS = 16
+  parameter int FFE_TAPS = 12
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -215,7 +215,7 @@ module eq_ctrl #(
     end else if (at_reference) begin
       ram_rdata = pending_addr[0] ? ref_ram_rdata[31:16] : ref_ram_rdata[15:0];
     end else begin
-      ram_rdata = pending_addr[0] ? snap_ram_rdata[31:16] : snap_ram_rdata[15:0];
+      ram_rdata = {4'd0, pending_addr[0] ? snap_ram_rdata[27:16] : snap_ram_rdata[11:0]};
     end
   end
 
@@ -721,7 +721,8 @@ module eq_ctrl #(
   // A rollback owns the shadows until its swap, so no other set may be swapped in before it.
   assign swap = swap_point && armed && (!rollback_own || armed_rollback);
 
-  // snapshot RAM: rollback, then copy, then hand-over, then the link
+  // Snapshot RAM: rollback, then copy, then hand-over, then the link. Words hold two 12-bit
+  // coefficients and their top bits are always written as zero, so they are never read.
   assign snapshot_free = !rollback_wait && !rollback_busy && !copy_busy && !ho_grant && !tail_busy;
 
   always_comb begin
@@ -729,7 +730,7 @@ module eq_ctrl #(
     snap_ram_write = 1'b0;
     snap_ram_mask = 4'b1111;
     snap_ram_addr = pending_addr[8:1];
-    snap_ram_wdata = snap_ram_rdata;
+    snap_ram_wdata = {4'd0, snap_ram_rdata[27:16], 4'd0, snap_ram_rdata[11:0]};
     if (rollback_read) begin
       snap_ram_select = 1'b1;
       snap_ram_addr = {1'b0, rollback_slot, rollback_step[4:1]};

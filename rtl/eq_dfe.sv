@@ -6,7 +6,7 @@
 // swap or mode change, while taps 4 to 8 multiply the decided value directly a
 // cycle later. The same multipliers form the S2 pilot terms ahead of the loop.
 module eq_dfe #(
-  parameter int FFE_TAPS = 16
+  parameter int FFE_TAPS = 12
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
@@ -343,11 +343,10 @@ module eq_dfe #(
   logic signed [20:0] product [1:8];
   logic [8:0]         fb_value;
 
-  assign product[1] = $signed(b_live[1]) * $signed(feed3.x1);
-  assign product[2] = $signed(b_live[2]) * $signed(feed3.x);
-  assign product[3] = $signed(b_live[3]) * $signed(feed3.x);
-
   always_comb begin
+    product[1] = $signed(b_live[1]) * $signed(feed3.x1);
+    product[2] = $signed(b_live[2]) * $signed(feed3.x);
+    product[3] = $signed(b_live[3]) * $signed(feed3.x);
     for (int i = 4; i <= 8; i++) begin
       product[i] = $signed(b_live[i]) * $signed(fb_value);
     end

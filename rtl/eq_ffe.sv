@@ -4,7 +4,7 @@
 // keeps a shadow coefficient loaded from the narrow write bus, and the whole
 // live set takes the shadows at the swap edge.
 module eq_ffe #(
-  parameter int FFE_TAPS = 16
+  parameter int FFE_TAPS = 12
 ) (
   input  logic                       clk,
   input  logic                       rst_n,

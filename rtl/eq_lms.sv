@@ -1,12 +1,11 @@
-// Trainer. After a complete capture we replay the 13 S2 chunks through a replica FFE and DFE,
-// fed with the reference instead of decisions, and adapt our own 24-bit accumulators by LMS.
-// A symbol goes through four stages (products, error, update products, accumulate), so the
-// coefficients of symbol i carry every update up to symbol i - 4 and none later. Each epoch
-// works on the working set and commits it at its last cycle, and a finished run hands the
-// committed set over one coefficient a clock.
+// Trainer. After a complete capture we replay the 13 S2 chunks through a replica FFE and DFE
+// fed with the reference, and adapt our own 24-bit accumulators by LMS. Every symbol passes four
+// stages (products, error, update products, accumulate), so symbol i sees the updates up to
+// symbol i - 4 and none later. An epoch runs on the working set and commits it at its last
+// cycle, and a finished run hands the committed set over one coefficient a clock.
 
 module eq_lms #(
-  parameter int FFE_TAPS = 16
+  parameter int FFE_TAPS = 12
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -297,8 +296,9 @@ module eq_lms #(
     for (int i = 0; i < 8; i++) begin
       total = total - (25'(signed'(dfe_term[i])) << 3);
     end
-    level = total[24:3];
   end
+
+  assign level = total[24:3];
 
   always_ff @(posedge gclk) begin
     if (signed'(level) > 22'sd2047) begin

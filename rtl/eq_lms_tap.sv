@@ -41,18 +41,13 @@ module eq_lms_tap #(
   end
 
   // stage 4: accumulate with saturation
-  always_comb begin
-    if (SUBTRACT) begin
-      sum = {working[23], working} - {{5{step[19]}}, step};
-    end else begin
-      sum = {working[23], working} + {{5{step[19]}}, step};
-    end
-    if (sum[24] != sum[23]) begin
-      saturated = sum[24] ? 24'h800000 : 24'h7FFFFF;
-    end else begin
-      saturated = sum[23:0];
-    end
+  if (SUBTRACT) begin : g_subtract
+    assign sum = {working[23], working} - {{5{step[19]}}, step};
+  end else begin : g_add
+    assign sum = {working[23], working} + {{5{step[19]}}, step};
   end
+
+  assign saturated = (sum[24] == sum[23]) ? sum[23:0] : sum[24] ? 24'h800000 : 24'h7FFFFF;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

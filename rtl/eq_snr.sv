@@ -1,6 +1,6 @@
 // Block error power and mode choice.
 //
-// Every S2 symbol's error against its pilot value is clamped, squared in two halves and added to a
+// Every S2 symbol's error against its pilot value is clamped, squared from 6-bit halves and added to a
 // block sum. At the last S2 symbol the sum gives the block's error power, which is compared with the
 // mode and fade thresholds, and the next mode is chosen with hysteresis on the way up. The next mode
 // becomes the block's mode at the swap point.
