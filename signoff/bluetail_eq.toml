@@ -29,3 +29,38 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; the RTL ties scan_out low"
+
+[[timing.port]]
+name = "rx_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "dec_*"
+modes = ["shift"]
+output_ns = [0.0, 4.4]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_pct = [0, 40]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_pct = [0, 40]
+
+[[timing.macro_pin]]
+name = ["u_capture_ram0.u_sram/addr0", "u_capture_ram0.u_sram/wmask0", "u_capture_ram0.u_sram/addr1",
+        "u_capture_ram1.u_sram/addr0", "u_capture_ram1.u_sram/wmask0", "u_capture_ram1.u_sram/addr1",
+        "u_capture_ram2.u_sram/addr0", "u_capture_ram2.u_sram/wmask0", "u_capture_ram2.u_sram/addr1",
+        "u_capture_ram3.u_sram/addr0", "u_capture_ram3.u_sram/wmask0", "u_capture_ram3.u_sram/addr1",
+        "u_reference_ram.u_sram/addr0", "u_reference_ram.u_sram/wmask0", "u_reference_ram.u_sram/addr1",
+        "u_snapshot_ram.u_sram/addr0", "u_snapshot_ram.u_sram/wmask0", "u_snapshot_ram.u_sram/addr1"]
+reason = "the SRAMs' 0.04 ns limit on address and mask pins ends their characterized range, which no driver meets; these pins are held to the SDC's 0.5 ns"
