@@ -59,6 +59,7 @@
       "+case=dfe_isi",
       "+case=precode",
       "+case=fade",
+      "+case=rollback",
       "+case=sym_reset",
       "+case=sys_reset",
       "+case=slip",

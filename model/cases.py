@@ -323,6 +323,23 @@ def fade():
 
 
 @case
+def rollback():
+    current = Case("rollback", "mode forced to 3, set A saved after a good block, set B live, "
+                   "fade rolls back to A, P=1024", payload_len=1024, noise=1.5, seed=16, blocks=4.96)
+    at_start(current, (rx.TRAIN_EPOCHS, 1), (rx.FADE_THRESH, 9000), (rx.CONTROL, 0x0037),
+             (rx.MODE_THRESH + 3, 7000))
+    current.read(current.line(0, 2000), rx.MODE_THRESH + 3)
+    current.read(current.line(2, 1000), rx.SLOT_VALID)
+    current.read(current.line(2, 1300), rx.COEF + 2)
+    first, last = s2_lines(current, 2)
+    current.disturbances.append((first, last, 1.0, 9.0))
+    current.read(current.line(3, 1000), rx.ROLLBACKS)
+    current.read(current.line(3, 1300), rx.COEF + 2)
+    current.read(current.line(3, 1600), rx.STATUS)
+    return current
+
+
+@case
 def sym_reset():
     current = Case("sym_reset", "sym_clk reset in mid-payload, PAYLOAD_LEN written and read after it, relock",
                    noise=1.5, seed=15, blocks=4.96)
