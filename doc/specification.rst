@@ -166,7 +166,9 @@ Delay line and FFE
 ~~~~~~~~~~~~~~~~~~
 
 The west port register holds the newest pair, ``x_0 = rx_sample0`` and
-``x_1 = rx_sample1``, taken as 0 when ``rx_valid`` is low. It is the head of a
+``x_1 = rx_sample1``, taken as 0 when ``rx_valid`` is low. A low ``rx_valid``
+does nothing else, and every symbol with a block position leaves with
+``dec_valid`` high. The port register is the head of a
 delay line of ``FFE_TAPS`` samples, in which ``x_2p`` and ``x_2p+1`` are the
 pair taken ``p`` cycles earlier. The cursor is pair 1 (``x_2``, ``x_3``), one
 symbol behind the newest pair, and the symbol being equalized is the cursor
@@ -255,23 +257,25 @@ DFE loops
 
 Taps 3 to 8 are in transposed form. When decision ``a_n`` is made, the term
 ``T(b_i, a_n)`` joins a chain of partial sums that reaches stage 5 of symbol
-``n + i``. A decided level is one of at most 16 values, so the terms of decided
-symbols are read from a table of ``T(b_i, level)`` built from the live
-coefficients. The terms of known symbols are formed several cycles ahead from
-the local pilot generator.
+``n + i``. A decided level is one of at most 16 values, so taps 1 to 3 read the
+terms of decided symbols from tables of ``T(b_i, level)``, which their
+multipliers rebuild from the live coefficients after every swap and mode
+change. Taps 4 to 8 multiply the decided level a cycle later, since their
+partial sums have a cycle to spare. The terms of known symbols are formed
+several cycles ahead from the local pilot generator, by the same multipliers.
 
-Stage 6 holds the first loop. Decision ``a_(m-2)``, registered at the start of
-the cycle, selects ``T(b_2, a_(m-2))`` into a carry-save add with the 16
-first-tap offsets ``-T(b_1, level)`` and the known-symbol offset, and all 17
+Stage 6 holds the first loop. The term ``T(b_2, a_(m-2))``, read from its
+table as decision ``a_(m-2)`` was registered, enters a carry-save add with the
+16 first-tap offsets ``-T(b_1, level)`` and the known-symbol offset, and all 17
 candidates are then folded and sliced. Stage 7 holds the second loop: decision
 ``a_(m-1)`` selects one of the 17 candidates (its level code and soft value)
 into the decision register.
 
 At ss_100C_1v60 with the clock's 0.33 ns setup uncertainty, a flop's 0.45 ns
 clock-to-output and 0.15 ns setup, each loop has about 11.6 ns of logic. We
-budget stage 6 at 9 ns (a 16:1 select, a 21-bit carry-save add and carry
-chain, a 9-bit fold and a 4-bit clamp) and stage 7 at 4 ns (a 17:1 select of
-12 bits), which leaves room for wire and repair.
+budget stage 6 at 9 ns (a carry-save add, a 17-bit carry chain with a range
+flag, a 9-bit fold and a 4-bit clamp) and stage 7 at 4 ns (a 17:1 select of 12
+bits), which leaves room for wire and repair.
 
 Coefficient hand-over and swap
 ------------------------------

@@ -1,10 +1,10 @@
-// Decision-feedback half of the live equalizer, stages 5 to 8. Taps 3 to 8 run
-// in transposed form and join the FFE sum in stage 5. Stage 6 adds the tap-2
-// term chosen by decision m-2 and forms 17 first-tap candidates, each folded
-// and sliced, and stage 7 keeps the one chosen by decision m-1. Taps 1 to 3
-// read decided terms from tables that their multipliers rebuild after every
-// swap or mode change, while taps 4 to 8 multiply the decided value directly a
-// cycle later. The same multipliers form the S2 pilot terms ahead of the loop.
+// Decision-feedback half of the live equalizer, stages 5 to 8. Taps 3 to 8 are
+// in transposed form and join the FFE sum in stage 5, stage 6 adds the tap-2
+// term of decision m-2 to 17 first-tap candidates and slices each, and stage 7
+// keeps the candidate that decision m-1 picks. Taps 1 to 3 read decided terms
+// from tables that their multipliers rebuild after every swap or mode change,
+// taps 4 to 8 multiply the decided level a cycle later, and the same
+// multipliers form the S2 pilot terms ahead of the loop.
 module eq_dfe #(
   parameter int FFE_TAPS = 12
 ) (
@@ -14,6 +14,8 @@ module eq_dfe #(
   input  logic [FFE_TAPS/4*22-1:0]   group_sum,
 
   input  logic                       new_locked,
+  // A locked symbol always carries a decision, and rx_valid low only zeroes
+  // its samples, so new_valid is not used.
   input  logic                       new_valid,
   input  logic [2:0]                 new_seg,
   input  logic                       new_block_start,
@@ -71,7 +73,6 @@ module eq_dfe #(
   // ---------------------------------------------------------------------------
 
   logic        cur_locked;
-  logic        cur_valid;
   logic [2:0]  cur_seg;
   logic        cur_block_start;
   logic [6:0]  cur_s1_index;
@@ -82,7 +83,6 @@ module eq_dfe #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cur_locked      <= 1'b0;
-      cur_valid       <= 1'b0;
       cur_seg         <= SEG_GUARD;
       cur_block_start <= 1'b0;
       cur_s1_index    <= '0;
@@ -91,7 +91,6 @@ module eq_dfe #(
       cur_lock_start  <= 1'b0;
     end else begin
       cur_locked      <= new_locked;
-      cur_valid       <= new_valid;
       cur_seg         <= new_seg;
       cur_block_start <= new_block_start;
       cur_s1_index    <= new_s1_index;
@@ -102,7 +101,7 @@ module eq_dfe #(
   end
 
   typedef struct packed {
-    logic       valid;          // locked and rx_valid
+    logic       locked;
     logic [2:0] seg;
     logic       block_start;
     logic       precoded;
@@ -156,7 +155,7 @@ module eq_dfe #(
     cur_is_header  = cur_seg == SEG_HEADER;
     cur_is_payload = cur_seg == SEG_PAYLOAD;
 
-    cur_tag.valid       = cur_locked && cur_valid;
+    cur_tag.locked      = cur_locked;
     cur_tag.seg         = cur_seg;
     cur_tag.block_start = cur_block_start;
     cur_tag.precoded    = cur_is_payload && blk_precode;
@@ -340,16 +339,15 @@ module eq_dfe #(
   end
 
   // products (b x x) >>> 6 and the inexact-floor bit
-  logic signed [20:0] product [1:8];
-  logic [8:0]         fb_value;
+  logic [20:0] product [1:8];
+  logic [8:0]  fb_value;
 
-  always_comb begin
-    product[1] = $signed(b_live[1]) * $signed(feed3.x1);
-    product[2] = $signed(b_live[2]) * $signed(feed3.x);
-    product[3] = $signed(b_live[3]) * $signed(feed3.x);
-    for (int i = 4; i <= 8; i++) begin
-      product[i] = $signed(b_live[i]) * $signed(fb_value);
-    end
+  eq_lms_product #(.WIDTH(9)) u_product1 (.coef(b_live[1]), .operand(feed3.x1), .product(product[1]));
+  eq_lms_product #(.WIDTH(9)) u_product2 (.coef(b_live[2]), .operand(feed3.x), .product(product[2]));
+  eq_lms_product #(.WIDTH(9)) u_product3 (.coef(b_live[3]), .operand(feed3.x), .product(product[3]));
+
+  for (genvar i = 4; i <= 8; i++) begin : g_product
+    eq_lms_product #(.WIDTH(9)) u_product (.coef(b_live[i]), .operand(fb_value), .product(product[i]));
   end
 
   // known terms of taps 1 to 3, decided and known terms of taps 4 to 8
@@ -440,8 +438,9 @@ module eq_dfe #(
   // ---------------------------------------------------------------------------
   // Stage 6: tap-2 term, 17 first-tap candidates, fold and slice. Taps 1 and 2
   // move Y by at most 16320, so a stage-5 value beyond +/-32768 saturates every
-  // candidate with its own sign, and otherwise 17 bits of each candidate are
-  // exact. The full Y of candidate 16 goes to the error measurement.
+  // candidate with the sign of that value, and otherwise the low 17 bits of a
+  // candidate are exact. The full Y of candidate 16 goes to the error
+  // measurement.
   // ---------------------------------------------------------------------------
 
   // The level shift and saturation values are formed before the range check
@@ -632,10 +631,10 @@ module eq_dfe #(
       dec_level <= '0;
       dec_flags <= '0;
     end else begin
-      dec_valid <= tag7.valid;
-      dec_soft  <= tag7.valid ? dec_s : 8'd0;
-      dec_level <= tag7.valid ? dec_j : 4'd0;
-      dec_flags <= tag7.valid ? {tag7.untrained, tag7.precoded, tag7.seg, tag7.block_start} : 6'd0;
+      dec_valid <= tag7.locked;
+      dec_soft  <= tag7.locked ? dec_s : 8'd0;
+      dec_level <= tag7.locked ? dec_j : 4'd0;
+      dec_flags <= tag7.locked ? {tag7.untrained, tag7.precoded, tag7.seg, tag7.block_start} : 6'd0;
     end
   end
 

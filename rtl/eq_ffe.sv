@@ -93,9 +93,13 @@ module eq_ffe #(
   end
 
   // tap products
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < FFE_TAPS; k++) begin
-      product[k] <= $signed(live[k]) * $signed(tap_sample[k]);
+  for (genvar k = 0; k < FFE_TAPS; k++) begin : g_tap
+    logic [19:0] tap_product;
+
+    eq_lms_product #(.WIDTH(8)) u_product (.coef(live[k]), .operand(tap_sample[k]), .product(tap_product));
+
+    always_ff @(posedge clk) begin
+      product[k] <= tap_product;
     end
   end
 
