@@ -1,0 +1,332 @@
+Bluetail-EQ cell list and area
+==============================
+
+``bluetail_eq`` is built from a restricted part of sky130_fd_sc_hd that the fab
+approved after yield data from earlier lots. The list keeps no logic cell below
+drive 2, so the block needs more cell area than on the full library, and we
+size the outline from trial synthesis on the list.
+
+Restricted cell list
+--------------------
+
+``flow/cell_list.py`` derives the list at build time from the installed PDK
+(the typical Liberty, the cell LEF and the transistor netlist of
+sky130_fd_sc_hd) and writes it to ``build/cell_list/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - use
+   * - ``allowed.txt``
+     - every cell that may appear in a netlist or layout
+   * - ``dont_use.txt``
+     - the removed Liberty cells, for ``DONT_USE_CELLS`` (ORFS) and ``-dont_use`` (Yosys, ABC)
+   * - ``dont_use.tcl``
+     - the same as a ``set_dont_use`` command for OpenROAD hooks
+   * - ``lib/*.lib``
+     - copies of the typical, slow and fast Liberty with ``dont_use`` set on every removed cell
+   * - ``cell_list.rpt``
+     - the cells removed by each rule and the cells kept
+
+The flow's stages after synthesis read the marked Liberty copies, because some
+of ORFS's repair steps (the timing repair in the floorplan step and after
+placement) never call ``set_dont_use``. The list then binds synthesis, repair,
+clock tree synthesis, hold fixing and ECOs alike.
+
+Rules
+~~~~~
+
+A cell is removed by the first rule that matches it. Flops, the tie cell,
+taps, fill, decap and delay cells are exempt from the drive rule only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - removed
+     - cells
+   * - excluded by the ORFS platform
+     - 36
+     - ``probe*``, every ``lpflow_*``
+   * - four-high series stack
+     - 66
+     - ``nand4*``, ``nor4*``, ``and4*``, ``or4*``, ``a2111*``, ``o2111*``, ``a41*``, ``o41*``, ``sedfx*``
+   * - three-input XOR or XNOR
+     - 6
+     - ``xor3``, ``xnor3``
+   * - four-input mux
+     - 3
+     - ``mux4``
+   * - latch other than a clock gate
+     - 17
+     - ``dlx*``, ``dlr*``
+   * - drive 0 or 1
+     - 76
+     - every ``_0`` and ``_1`` logic cell, ``fa_1``, ``ha_1``, ``fah*``, ``buf_1``, ``clkbuf_1``
+   * - low-power clock inverter
+     - 2
+     - ``clkinvlp_2``, ``clkinvlp_4``
+   * - clock gate below drive 2
+     - 2
+     - ``dlclkp_1``, ``sdlclkp_1``
+
+The Liberty has 428 cells and the LEF adds 9 physical-only cells (fill, taps).
+208 cells are removed and 229 are kept, 220 of them with a Liberty view.
+
+The stack rule names families, and the script checks them against the
+transistor netlist. It measures the longest chain of like transistors in series
+between a stage node and a rail in every cell. The chain is four long in exactly
+the named families (in ``and4``, ``or4``, ``a41`` and ``o41`` it sits behind an
+output inverter) and in the scan flops with enable, ``sedfxtp`` and
+``sedfxbp``, which we remove as well. The script stops if a named family lacks
+the stack, so a changed library can't pass unnoticed.
+
+The low-power clock inverters carry drive numbers 2 and 4, but their pull-down
+is two 0.55 um devices in series, which is weaker than the single 0.65 um device
+of ``inv_1``. We count them as drive 1 or less. The delay cells kept at drive 1
+are ``dlygate4sd*_1``, ``dlymetal6s*_1`` and ``clkdlybuf4s*_1``. Clock gates
+are ``dlclkp`` and ``sdlclkp`` at drive 2 and 4.
+
+Synthesis also keeps out ``edfxtp_1`` and ``edfxbp_1``. They are on the list,
+but their scan twins are not, so the scan step could not replace them.
+
+The cells ``sky130_ef_sc_hd__*`` in the platform's merged LEF are not part of
+sky130_fd_sc_hd and are not on the list.
+
+Check
+~~~~~
+
+``flow/check_cell_list.py`` reads a netlist (``.v``) or a database (``.odb``)
+and fails on any instance whose cell is neither on the list nor one of the
+three SRAM macros. It is run on every stage's output. The test case in
+``tests/cases/cell_list`` has a clean netlist and one with four off-list cells
+(``nand4_2``, ``xor3_2``, ``dlxtp_1``, ``inv_1``). The check must pass the
+first and fail the second on exactly those four::
+
+    make -f flow/cell_list.mk cell-list-test
+
+Synthesis settings
+------------------
+
+Synthesis is the ORFS script on Yosys with ``read_slang``, flat, set by
+``flow/synth.mk``. The stock adder map uses ``fa_1`` and ``ha_1``, which are
+off the list, so ``ADDER_MAP_FILE`` is empty and adders are left to ABC. We
+compared the remaining choices on the full top at ``FFE_TAPS`` = 12 with the
+restricted list. Timing is the worst setup slack at ss_100C_1v60 with the
+functional constraints and no wires, after ``repair_design`` and then after
+``repair_timing`` with a 1.5 ns margin (``flow/trial_timing.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - settings
+     - cells
+     - cell area (um2)
+     - slack after repair_design (ns)
+     - slack after repair_timing (ns)
+   * - ``ABC_AREA`` = 1
+     - 64,611
+     - 600,771
+     - -0.14
+     - 1.47
+   * - ``ABC_AREA`` = 1, ``SYNTH_ARGS`` = ``-noabc``
+     - 76,100
+     - 692,229
+     - 1.38
+     - 1.91
+
+We use ``ABC_AREA`` = 1 (its script maps for delay) with ``SYNTH_ARGS`` empty.
+``-noabc`` bought 0.4 ns for 15% more cell area and 18% more cells. It is the
+fallback if the placed design misses setup in the DFE or the trainer.
+
+Earlier trials on ``eq_dfe`` and ``eq_ffe`` alone (``FFE_TAPS`` = 16) showed
+the other choices. ABC's speed script (``ABC_AREA`` = 0) left the DFE 8.5 ns
+short after ``repair_design``. A scratch adder map onto ``fa_2`` and ``ha_2``
+cut the cells by 30 to 45% but left the DFE 8.7 ns short and the FFE 4.5 ns,
+where ``ABC_AREA`` = 1 met the period in both.
+
+Flop names keep their register (``u_dfe.stage5_q[3]$_DFF_P_``), which the
+equivalence check and the constraints rely on.
+
+Trial synthesis
+---------------
+
+Both trials use the settings above at ``FFE_TAPS`` = 12. The full library is
+the kit's with only the platform's exclusions. Cell areas are the typical
+Liberty's, without taps, and cell counts include buffers and ties but not the
+six macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - full library cells
+     - full library area (um2)
+     - restricted list cells
+     - restricted list area (um2)
+     - area change
+   * - flat
+     - 66,883
+     - 436,673
+     - 64,611
+     - 600,771
+     - +37.6%
+
+The list costs area because every logic cell is at drive 2 or more. It saves
+cells where ABC needed buffers on the full library (2,533 buffers and ties
+against 1,529).
+
+For the cost by unit we ran the same steps with the units kept as hierarchy
+(``flow/synth_units.tcl``). Optimization then stops at the unit boundaries, so
+the totals are 4 to 9% above the flat netlist's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - full library cells
+     - full library area (um2)
+     - restricted list cells
+     - restricted list area (um2)
+     - area change
+   * - ``u_lms``
+     - 38,695
+     - 228,907
+     - 37,951
+     - 330,047
+     - +44%
+   * - ``u_dfe``
+     - 13,163
+     - 95,643
+     - 13,703
+     - 130,802
+     - +37%
+   * - ``u_ffe``
+     - 9,282
+     - 59,440
+     - 9,086
+     - 83,669
+     - +41%
+   * - ``u_ctrl``
+     - 3,680
+     - 27,818
+     - 3,411
+     - 35,518
+     - +28%
+   * - ``u_corr``
+     - 3,358
+     - 24,475
+     - 3,442
+     - 32,688
+     - +34%
+   * - ``u_snr``
+     - 1,875
+     - 12,414
+     - 1,817
+     - 16,585
+     - +34%
+   * - ``u_link``
+     - 379
+     - 4,557
+     - 548
+     - 5,859
+     - +29%
+   * - SRAM wrappers (6)
+     - 150
+     - 2,034
+     - 150
+     - 2,094
+     - +3%
+   * - reset synchronizers (3) and top
+     - 26
+     - 266
+     - 35
+     - 358
+     - +35%
+   * - total
+     - 70,584
+     - 455,554
+     - 70,119
+     - 637,618
+     - +40%
+
+FFE_TAPS
+--------
+
+``FFE_TAPS`` was to be set to come nearest 37,000 cells. Every legal value is
+far above that, and 12 comes nearest, so ``FFE_TAPS`` is 12. A tap costs about
+2,200 cells across the live FFE, the trainer's replica and the coefficient
+store, twice the estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``FFE_TAPS``
+     - cells
+     - of which buffers and ties
+     - flops
+     - cell area (um2)
+   * - 12
+     - 64,611
+     - 1,529
+     - 5,427
+     - 600,771
+   * - 16
+     - 71,729
+     - 1,731
+     - 6,008
+     - 672,464
+   * - 20
+     - 82,348
+     - 1,941
+     - 6,588
+     - 764,593
+
+Outline
+-------
+
+The core is a 2:1 rectangle, long axis west to east, with the cells, taps and
+macros at 46% of it. With the taps at 1.67% of the row area (one
+``tapvpwrvgnd_1`` per 27.6 um of row, as ``flow/tapcell.tcl`` places them), a
+cell area ``C`` and the macro area ``M``, the core area ``A`` follows from::
+
+    C + 0.0167 (A - M) + M = 0.46 A
+    A = (C + 0.9833 M) / 0.4433
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - cell area ``C`` at ``FFE_TAPS`` = 12
+     - 600,771 um2
+   * - macro area ``M`` (four 1024x8, one 512x32, one 256x32)
+     - 1,288,344 um2
+   * - core area ``A``
+     - 4.21 mm2
+   * - core, snapped to 534 rows and the site
+     - 2,904.9 x 1,452.5 um
+
+The tap area then comes to about 49,000 um2. ``doc/floorplan.rst`` sets the
+die from this core.
+
+Runs
+----
+
+Every figure above comes from the RTL at the time of these runs:
+
+* The cell list and its counts come from ``make -f flow/cell_list.mk
+  cell-list``, which writes ``build/cell_list/cell_list.rpt``.
+* The trial synthesis by unit and by ``FFE_TAPS``, and the ``-noabc`` trial,
+  come from ``flow/area_trials.sh``, which writes
+  ``build/synth/trials/area_trials.txt``.
+* The timing of the two settings comes from ``openroad -exit
+  flow/trial_timing.tcl`` with ``NETLIST`` set to the trials' ``list_t12`` or
+  ``list_noabc_t12`` netlist, ``VIEWS=build/synth/trials/sram_views`` and
+  ``MARGIN=1.5``.
+
+The unit trials on ``eq_dfe`` and ``eq_ffe`` alone ran on earlier RTL with
+scratch scripts and are not repeatable from the repository. Rerun
+``flow/area_trials.sh`` whenever the RTL changes the size by more than a few
+percent, and correct the outline with it.
