@@ -362,23 +362,43 @@ module eq_dfe #(
   end
 
   // term tables
+  // They are written from the product registers a cycle after the multiply,
+  // because a product bit fans out to every entry of its table.
   logic [13:0] tap1_val [18];
   logic        tap1_cin [18];
   logic [13:0] pos_val  [2:3][9];
   logic        pos_cin  [2:3][9];
+  logic        write_build;
+  logic [4:0]  write_entry;
+  logic        write_pos;
+  logic [3:0]  write_pos_addr;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_build    <= 1'b0;
+      write_entry    <= '0;
+      write_pos      <= 1'b0;
+      write_pos_addr <= '0;
+    end else begin
+      write_build    <= feed3.build;
+      write_entry    <= feed3.entry;
+      write_pos      <= feed3.pos_write;
+      write_pos_addr <= feed3.pos_addr;
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < 18; e++) begin
-      if (feed3.build && feed3.entry == 5'(e)) begin
-        tap1_val[e] <= product[1][19:6];
-        tap1_cin[e] <= |product[1][5:0];
+      if (write_build && write_entry == 5'(e)) begin
+        tap1_val[e] <= prod_val[1];
+        tap1_cin[e] <= prod_cin[1];
       end
     end
     for (int i = 2; i <= 3; i++) begin
       for (int e = 0; e < 9; e++) begin
-        if (feed3.build && feed3.pos_write && feed3.pos_addr == 4'(e)) begin
-          pos_val[i][e] <= product[i][19:6];
-          pos_cin[i][e] <= |product[i][5:0];
+        if (write_build && write_pos && write_pos_addr == 4'(e)) begin
+          pos_val[i][e] <= prod_val[i];
+          pos_cin[i][e] <= prod_cin[i];
         end
       end
     end
