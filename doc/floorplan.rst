@@ -1,0 +1,431 @@
+Bluetail-EQ floorplan
+=====================
+
+``bluetail_eq`` is laid out as one flat block on sky130_fd_sc_hd. The six SRAM
+macros stand in two rows along the north and south core edges, and the logic
+fills the macro-free band between them, which runs from the receive pins on
+the west edge to the decision pins on the east edge. Power enters on met5 at
+the west and east edges. The flow is OpenROAD-flow-scripts, configured by
+``flow/config.mk`` with the hook scripts beside it, and every size below is set
+there or in the hooks.
+
+Outline
+-------
+
+The outline is a 2:1 rectangle with its long axis west to east. We size the
+core so that the synthesized cells, the well taps and the macros fill 46% of
+it at the start of the flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - trial netlist (um2)
+     - placed netlist (um2)
+   * - standard cells at synthesis (``FFE_TAPS`` = 12)
+     - 619,796 (67,264 cells)
+     - 589,382 (62,601 cells)
+   * - well taps (37,992 ``tapvpwrvgnd_1``)
+     - 47,536
+     - 47,536
+   * - macros (six SRAMs)
+     - 1,288,344
+     - 1,288,344
+   * - total
+     - 1,955,676
+     - 1,925,262
+
+The core was sized on the trial netlist. Taps cost about 1.6% of the row area
+outside the macros, because ``tapcell -distance 14`` puts one 0.46 x 2.72 um
+tap every 28 um of row. The core area ``A`` then follows from
+``0.46 A = cells + macros + 0.016 (A - macros)``, which gives 4.24 mm2, or
+2.91 x 1.46 mm at 2:1. The placed netlist, after later RTL changes, fills 45.5%
+of that core at the start. The scan flops that replace the plain ones
+after the floorplan add another 35,000 um2 (0.8 points).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - core
+     - 2910.42 x 1455.20 um (6327 sites x 535 rows), origin (10.12, 16.32)
+   * - die
+     - 2930.66 x 1487.84 um
+   * - margin to the die edge
+     - 10.12 um west and east, 16.32 um south and north
+   * - utilization at the start
+     - 46.2% on the trial netlist, 45.5% on the placed one (46.3% with the
+       scan flops)
+   * - macro-free band
+     - 592.2 um (south macro tops to the reference macro)
+
+The band is what the two rows leave of the core height, 1455.20 - 446.46 -
+416.54 = 592.2 um, and 611.2 um under the shorter snapshot macro. The core
+origin must lie on the site grid (0.46 x 2.72 um), so the margins are
+whole sites and rows. The north and south margins carry the wires to the
+port 1 pins on the macros' outer edges, which the wrappers tie off.
+
+The exact height is then chosen row by row against the global router's grid,
+which divides the die into cells of 6.9 um (15 met2 pitches) from the die
+origin. A macro edge that faces the band and enters its routing cell by about
+0.8 um routed well in an earlier block, while 2.5 and 3.6 um overflowed there,
+because a half-covered cell keeps little capacity for the macro's own pins. With the south margin of
+16.32 um the capture macros' top edges (462.78) enter by 0.48 um. The reference
+and snapshot macros differ in height by 19.04 um, so only one of them can sit
+at the best offset. Of the heights near 1455 um, 535 rows give the reference
+macro 0.72 um and the snapshot macro 2.38 um, and keep the start at 46%. The
+snapshot edge is the one to watch in global routing.
+
+Macros
+------
+
+The macros are found by master name, sorted by instance name and placed
+exactly (``place_macro -exact``), then fixed. Each row is centred on the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - master
+     - size (um)
+     - orientation
+     - lower left (um)
+   * - ``u_capture_ram0.u_sram``
+     - sky130_sram_1kbyte_1rw1r_8x1024_8
+     - 455.30 x 446.46
+     - MX
+     - (465.06, 16.32)
+   * - ``u_capture_ram1.u_sram``
+     - sky130_sram_1kbyte_1rw1r_8x1024_8
+     - 455.30 x 446.46
+     - MX
+     - (980.72, 16.32)
+   * - ``u_capture_ram2.u_sram``
+     - sky130_sram_1kbyte_1rw1r_8x1024_8
+     - 455.30 x 446.46
+     - MX
+     - (1496.38, 16.32)
+   * - ``u_capture_ram3.u_sram``
+     - sky130_sram_1kbyte_1rw1r_8x1024_8
+     - 455.30 x 446.46
+     - MX
+     - (2012.04, 16.32)
+   * - ``u_reference_ram.u_sram``
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - 683.10 x 416.54
+     - R0
+     - (854.22, 1054.98)
+   * - ``u_snapshot_ram.u_sram``
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - 479.78 x 397.50
+     - R0
+     - (1597.58, 1074.02)
+
+Port 0 of these SRAMs has its pins on the bottom edge (met4) and on the lower
+part of the west edge (met3), port 1 on the top and east edges. The south row
+is mirrored (MX) and the north row upright (R0), so port 0 faces the band in
+both rows. The capture macros run west to east in instance order, so rams 0
+and 1 (phase 0) lie west of rams 2 and 3 (phase 1). The trainer reads all of
+them and the reference macro from the middle of the band.
+
+Both rows sit flush with the core edge, because a row strip under 14 um beside
+a macro gets no tap. Tapcell cuts the rows within 10 um of every macro, which
+keeps cells off the macro edges. The channels between neighbouring macros are
+60.36 um (south) and 60.26 um (north) wide, and each carries a soft placement
+blockage from the core edge to the band. The global placer then leaves the
+channels to the routes into the macros' side pins, and only repair buffers may
+land there.
+
+Pins
+----
+
+All signal pins are fixed in the floorplan at a 10 um pitch, in bus order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - position
+   * - west
+     - met3
+     - ``sym_rst_n``, ``sym_clk``, ``rx_valid``, ``rx_sample0``, ``rx_sample1``
+     - centred on the band
+   * - east
+     - met3
+     - ``dec_valid``, ``dec_soft``, ``dec_level``, ``dec_flags``
+     - centred on the band
+   * - north, west of the reference macro
+     - met2
+     - ``scan_in``/``scan_out`` 0 to 2, ``sys_clk``, ``sys_rst_n``, ``test_mode``,
+       ``scan_en``, ``cfg_*``, ``scan_in``/``scan_out`` 7
+     - centred between the core's west end and the reference macro
+   * - north, east of the snapshot macro
+     - met2
+     - ``scan_in``/``scan_out`` 3 to 6
+     - centred between the snapshot macro and the core's east end
+
+No north pin lies above a macro, so every north pin reaches the logic without
+crossing an SRAM. The packet link sits next to its pins, west of the
+reference macro.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch of a VDD and VSS pair (um)
+     - extent
+   * - met1
+     - horizontal
+     - 0.48
+     - 5.44 (rails)
+     - standard-cell rows
+   * - met4
+     - vertical
+     - 1.6
+     - 36.8
+     - standard-cell area
+   * - met5
+     - horizontal
+     - 3.2
+     - 54.4
+     - die edge to die edge, over the macros
+
+The met5 straps cross every macro and join its met4 ``vccd1`` and ``vssd1``
+rings. Their ends on the west and east die edges are the block's supply pins
+(``flow/power_pins.tcl`` removes the strap-long pin shapes that pdngen makes),
+so the supply enters only there. The met4 pitch is set by the channels, not
+by the drop, since each channel keeps 40 um of rows between its halos and every
+channel row must meet a strap of each net (``36.8 + 1.6 < 40``).
+
+The budget is a static drop of 3% (54 mV) on each net, with each SRAM at
+5 mW. A met5 strap of length ``L`` and width ``w``, fed at both ends and loaded
+evenly with current ``I``, drops ``I R / 8`` at its middle, where
+``R = 0.0285 L / w`` ohm. For ``L`` = 2930.66 um and ``w`` = 3.2 um, ``R`` is
+26.1 ohm and the drop is 3.26 ohm times the strap current.
+
+* The logic lies in the band, 592 um high, which 11 straps of each net cross.
+  With ``P`` mW of logic a band strap carries ``P / 1.8 / 11`` mA, so the drop
+  is ``0.165 P`` mV.
+* A capture macro draws 2.78 mA over the 8 straps of each net that cross it.
+  A point load ``I`` at distance ``a`` from one edge drops
+  ``I 0.0285 a (L - a) / (w L)``, which is 2.2 mV for the macro nearest the
+  middle.
+* The met4 straps and met1 rails add little. A rail segment between met4
+  straps carries a few microamperes, and a met4 segment between met5 straps
+  about 0.1 mA over 1.6 ohm.
+
+The timer's estimate of the logic power at the placement is 216 mW at the
+typical corner, with every input toggling at 0.2 and the activity propagated
+through the netlist (246 mW with the SRAMs). The formula then gives 36 mV, or
+2.0%. The static analysis of the placed design (``analyze_power_grid``, fed
+only at the strap ends) comes within 6 mV of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - met5 straps
+     - VDD drop
+     - VSS drop
+   * - 1.6 um at 54.4 um
+     - 64.7 mV (3.60%)
+     - 59.7 mV (3.32%)
+   * - 3.2 um at 54.4 um
+     - 41.2 mV (2.29%)
+     - 37.8 mV (2.10%)
+
+The worst point is not in the middle but over the DFE at the east end of the
+band (x = 2530 to 2630 um), where the power density is highest. With 3.2 um
+straps the grid keeps the 3% budget up to about 320 mW in total, and straps of
+1.6 um at the same pitch would not have kept it. The strap current stays far
+below the met5 limit (10.17 mA/um, 32 mA for a 3.2 um strap) and the via4
+limit (2.49 mA a cut).
+
+Clocks
+------
+
+``sym_clk`` enters at the middle of the west edge and ``sys_clk`` on the north
+edge west of the reference macro. ``sym_clk`` clocks nearly every register,
+the six SRAMs and the four ``sdlclkp_2`` gates (correlator, capture, snapshot
+and trainer), and its tree spans the whole band. ``sys_clk`` only clocks the
+link's sys_clk half in the north-west corner.
+
+The tree itself is built by the flow's clock tree step. Sign-off wants the
+registers on port paths within 2% of the period or 300 ps of the mean clock
+arrival (3% or 500 ps with the SRAMs), and a clock-pin slew of at most 150 ps
+at the typical corner. The port registers of the receive and decision
+interfaces sit at opposite ends of a 2.9 mm band, so ``sym_clk`` needs a
+balanced tree across the whole band rather than a short one near its pin. The
+port delays count from the mean clock arrival, so the constraints are read
+again once the tree exists (``flow/post_cts.tcl``), and the tree step's own
+repair is skipped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - clock
+     - outside
+     - left inside (ns)
+     - slack at placement (ns)
+   * - ``rx_*`` to the west port register
+     - ``sym_clk``
+     - 5.0 ns input delay
+     - 12.5 - 5.0 - 0.33 - 0.48 (setup) = 6.69
+     - 5.3
+   * - east port register to ``dec_*``
+     - ``sym_clk``
+     - 4.4 ns output delay
+     - 12.5 - 4.4 - 0.33 = 7.77, clock to output included
+     - 5.8
+   * - ``cfg_*``
+     - ``sys_clk``
+     - 10.0 ns each way
+     - 20 - 10 - 0.33 = 9.67
+     - 5.6 in, 6.8 out
+
+The receive and decision budgets leave room for an input buffer and a few
+hundred micrometres of wire on each side. The placer puts the receive port
+registers within 130 um of the west pins and the decision registers about
+300 um from the east pins, where the DFE ends. The shift mode runs both clocks
+at 50 ns with 20 ns scan port budgets and is not critical.
+
+Scan
+----
+
+Every flop becomes its mux-scan twin of the same drive after the floorplan
+(``flow/scan_replace.tcl``), for example ``dfrtp_1`` to ``sdfrtp_1``. The flow's
+own ``scan_replace`` picks the larger twins with a QN output, and odb cannot
+swap masters whose pins differ, so each flop is rebuilt under its own name
+with its scan enable on ``scan_en``. Because path exceptions that named the
+old flops are dropped with them, the hook clears the timer's constraints and
+reads the synthesis SDC again.
+
+After global placement ``flow/scan_stitch.tcl`` stitches eight chains by
+location. The flops of ``sym_clk`` are cut into seven strips of equal count
+from west to east (chains 0 to 6), and those of ``sys_clk`` form chain 7. Each
+chain runs down the western half of its strip in 10.88 um bands, alternating
+direction, and back up the eastern half, so both of its ends lie near the north
+edge. A ``buf_2`` drives each scan pin. A flop whose D comes straight from a
+register of the other clock or from a tie cell captures a crossing, and it
+never ends a chain. When such a flop drives only one flop of its own clock (a
+synchronizer's first stage), its second stage follows it in the chain, so the
+first stage reaches no other flop. No chain mixes clocks or edges, so no lockup
+latch is needed. In the placed design chains 0 to 6 hold 765 to 767 flops and
+chain 7 holds 66.
+
+Placement
+---------
+
+Global placement is timing-driven at a target density of 0.50, with the
+routability mode off, because the band has room to spare and the routability
+mode inflates cells in a flat block. The pins are fixed in the floorplan, so
+the flow's pin placement leaves them alone. Before the legalizations of
+placement, clock tree and global routing the tie cells get a free site on each
+side (``flow/tie_padding.tcl``), since ``conb_1`` abutting some cells breaks
+npc.2.
+
+The table gives the run for the netlist above (67,264 cells, 5,427 flops), on
+four threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result
+   * - floorplan, macros, taps, grid
+     - 1.5 min
+     - 47.0% utilization with the scan flops
+   * - global placement with the stitch
+     - 44 min
+     - timing-driven repair adds 12% of cell area
+   * - resizing
+     - 4 min
+     - 134 buffers
+   * - detailed placement
+     - 4 min
+     - largest move 156 um, no violations
+   * - placed
+     -
+     - 113,962 instances, 48.9% utilization
+
+Almost all of the global placement time goes into the repair inside the
+timing-driven iterations. Without the timing mode the placer itself takes
+2 min, but the repair that follows had not finished after 20 min.
+
+A trial global route of the placed design (with the adjustments of 0.45 on
+met1, 0.35 on met2 and 0.10 above, set by ``flow/global_route.tcl``) finished
+in 19 s without overflow. Its use of the capacity was 30% on met1, 25% on met2,
+16% on met3, 3.4% on met4 and 2.8% on met5. It confirmed the 6.9 um routing
+cells from the die origin that the edge rule above assumes.
+
+Placed timing at ss_100C_1v60, with placement parasitics and ideal clocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - from, to
+     - worst setup slack (ns)
+     - failing endpoints
+   * - ``u_dfe``, ``u_dfe``
+     - -0.732
+     - 189
+   * - ``u_dfe``, ``u_snr``
+     - -0.167
+     - 11
+   * - ``u_ffe``, ``u_corr``
+     - -0.036
+     - 1
+   * - ``u_lms``, ``u_lms``
+     - 0.150
+     - 0
+   * - ``u_ffe``, ``u_ffe``
+     - 0.195
+     - 0
+   * - every other pair
+     - 0.36 or more
+     - 0
+
+The total negative slack was -86.2 ns and the worst hold slack +0.24 ns. The
+worst path builds the first-tap table (``b_live`` to ``tap1_val``) through a
+ripple chain of 32 gates and 9.9 ns, to which the wire adds about 1.4 ns. The
+placer spreads the DFE over the band: its coefficient and candidate registers
+sit next to the FFE (x = 600 to 1100 um), its first-tap table and decision end
+near the east pins (x = 2500 to 2900 um), and the trainer lies between them
+under the north macros. The FFE holds the west end with the correlator in the
+north-west corner above it, the link and control sit west of the reference
+macro, and the SNR estimator sits next to the control, about 1 mm from the
+DFE's measurement registers, which costs the DFE to SNR paths about 2 ns of
+buffered wire.
+
+Placement guides were tried to keep the DFE and SNR east of x = 1750 um and
+the FFE west of x = 1150 um, as large inclusive regions. The placer keeps every
+other cell out of a region, so such guides act as fences and left the rest of
+the logic at 197% of its area (GPL-0301). We keep the placement unguided.
+
+Checks
+------
+
+``flow/check_floorplan.tcl`` holds the placed design and the flow's settings to
+this document. It runs inside the flow's environment::
+
+    make -C $FLOW_HOME DESIGN_CONFIG=$PWD/flow/config.mk run RUN_SCRIPT=$PWD/flow/check_floorplan.tcl
+
+It checks the routing layers (met1 to met5), the starting utilization (46%
+within 1.5 points), the 2:1 core and margins of at least 10 um, each macro's
+orientation, row and fixed state, the band-facing edges against the routing
+grid (under 2.5 um into a cell), a band of at least 530 um, channels of 60 um
+with their soft blockages, no cell within 10 um of a macro and only buffers and
+taps in the channels, every pin on its edge and layer and none above a macro,
+the grid's layers and its met5 pins on the west and east edges, and the eight
+chains (every flop on exactly one chain, one clock and edge a chain, none ending
+on a crossing). ``DAMAGE=1`` turns a capture macro, moves ``dec_valid`` to the
+west edge and cuts chain 3 in memory first, and the check must then fail.

@@ -1,0 +1,4 @@
+# Tie cell padding
+# conb_1 abutting some cells (o21ai_0, and3_1) breaks npc.2, so every
+# legalization keeps a site free on both sides of it.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

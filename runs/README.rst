@@ -1,0 +1,36 @@
+Runs
+====
+
+One line a run of the flow. WNS and TNS are setup at ss_100C_1v60 in func
+with 5% derates and 0.33 ns uncertainty, from the stage's own report; hold is
+the worst hold slack at the fast corner. A dash means the stage does not give
+the figure yet (ideal clocks before the tree, no global route before routing).
+The records below explain the runs that decided something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2, util.)
+   * - ``place-1``
+     - 3790354
+     - detailed placement
+     - -0.732
+     - -86.21
+     - -
+     - -
+     - -
+     - 2,070,540 (49%)
+
+Records
+-------
+
+* ``place-1.rst``: first placement of the full design at 80 MHz; the DFE
+  table writes miss by 0.73 ns and the RTL is changed.
