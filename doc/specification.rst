@@ -487,6 +487,15 @@ uncertainty 0.05 ns in both modes. Setup is signed off at ss_100C_1v60 and hold
 at ss_100C_1v60 and ff_n40C_1v95, with 5% early and late derates on cells and
 nets and 10% on the SRAMs, which have typical views only.
 
+Port budgets count from the mean clock arrival at the registers. A sample
+arrives 5.0 ns after the sym_clk edge and goes straight into the west port
+register, which leaves 12.5 - 5.0 - 0.33 = 7.2 ns for the input buffer, the
+wire across the 10 um margin and the flop's setup. A decision leaves the east
+port register, so its 8.1 ns (12.5 - 4.4) cover only clock-to-output, the
+output buffer and the wire. The packet link has 20 - 10 - 0.33 = 9.7 ns each
+way, and its inputs also end in registers. Scan ports get 20 ns of the 50 ns
+shift period, and 40% of the functional period in func.
+
 ``sym_rst_n`` and ``sys_rst_n`` are asserted asynchronously and released by a
 two-flop ``eq_reset_sync`` in their own domain. The synchronizer's output
 rises after the second rising edge that follows the reset pin's rise, so

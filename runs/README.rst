@@ -28,9 +28,20 @@ The records below explain the runs that decided something.
      - -
      - -
      - 2,070,540 (49%)
+   * - ``place-2``
+     - ff759fe
+     - detailed placement
+     - -0.120
+     - -1.17
+     - -
+     - -
+     - -
+     - 2,032,328 (48%)
 
 Records
 -------
 
 * ``place-1.rst``: first placement of the full design at 80 MHz; the DFE
   table writes miss by 0.73 ns and the RTL is changed.
+* ``place-2.rst``: the same flow on the fixed RTL; worst slack -0.120 ns,
+  inside the 5% target.

@@ -1,0 +1,73 @@
+# Bluetail-EQ
+
+Bluetail-EQ is the adaptive receive equalizer of a plastic-fiber home-network
+PHY. It takes two 8-bit ADC samples per symbol at an 80 MHz symbol clock and
+returns one decision per clock (an 8-bit soft value, a 4-bit level and block
+flags) through a 12-tap fractionally spaced FFE, an 8-tap decision-feedback
+equalizer with a speculative first tap, an LMS trainer that reruns over the
+captured S2 pilot, and a per-block SNR estimator that picks one of eight modes.
+It is one flat level, `bluetail_eq`, on sky130_fd_sc_hd with the fab's
+restricted cell list and six OpenRAM macros.
+
+![placed layout](runs/place-2.png)
+
+*Run `place-2` after detailed placement: the six SRAMs (grey) in their two
+rows, flops coloured by unit (FFE red, DFE orange, trainer blue, correlator
+green, SNR magenta, control cyan, link yellow) and other cells light grey.*
+
+**Status: not signed off.** The RTL, model and testbench are complete, the
+bench, coverage and mutant checks pass, and the design is placed at 80 MHz
+within 1% of the period. Clock tree, routing, GDS and the whole sign-off run
+have not been run yet, so every layout target after placement is open.
+
+## Targets and measured results
+
+| target | specification | measured | run, commit |
+|---|---|---|---|
+| symbol clock | 80 MHz (12.5 ns) at ss_100C_1v60, 0.33 ns setup uncertainty, 5% OCV | placed WNS -0.120 ns, TNS -1.17 ns (ideal clocks); DFE loops +0.096 ns (stage 6) and +3.282 ns (stage 7) | `place-2`, ff759fe |
+| system clock | 50 MHz (20 ns) | placed worst slack on sys_clk paths +5.6 ns (`u_link`) | `place-2`, ff759fe |
+| hold | 50 ps uncertainty, at ss and ff | not yet run (no clock tree) | open |
+| port budgets | rx 5.0 ns in, dec 4.4 ns out, cfg 10 ns each way, from the mean clock arrival | constraints pass `signoff --early` (lock, constrained, exceptions, sdc) | `place-2`, ff759fe |
+| latency | at most 8 symbol clocks, same in every mode and across swaps | 8 (`bench_latency_cycles`) in every bench run | bench, ff759fe |
+| throughput | one symbol per clock | 1000 decisions per 1000 cycles (`bench_symbols_per_kcycle`), 265.0 Mb/s payload in mode 7 | bench, ff759fe |
+| modes | func and 20 MHz shift, full scan, clock gating | 8 chains (7 x 767 to 770 sym_clk flops, 66 sys_clk flops), 4 clock gates; shift timing not yet run | `place-2`, ff759fe |
+| cell list | zero off-list instances at every stage | zero in the synthesized, floorplan and placed netlists | `place-2`, ff759fe |
+| size | about 37,000 cells (estimate), `FFE_TAPS` 12 to 20 | 62,601 instances synthesized at `FFE_TAPS` = 12; planned size corrected to 74,000 (`doc/area.rst`) | `place-2`, ff759fe |
+| outline | 2:1, long axis west to east, 46% starting utilization | core 2910.42 x 1455.20 um, 46.3% at start, 48% after placement | `place-2`, ff759fe |
+| layers | met1 to met5 | met1 to met5 in the flow settings (`flow/check_floorplan.tcl`) | `place-2`, ff759fe |
+| IR drop | within 3% per rail, each SRAM at 5 mW | estimate on the placed design at typical, activity 0.2: 2.29% VDD, 2.10% VSS; sign-off not run | placed `base`, 27c132f |
+| sign-off | SIGNOFF PASS | lock, design, bench, coverage, mutants pass; `--early` passes; the whole run not yet made | open |
+
+## Running it
+
+The test command, which CI runs from a clean clone through `.ci/run`:
+
+    make ci
+
+It runs the model's own tests, the sign-off checks `lock`, `design`, `bench`,
+`coverage` and `mutants`, and, side by side, synthesis on the restricted cell
+list, floorplan and placement, the cell-list check on every netlist, `signoff
+run --early` on the placed database and the floorplan target check. Other
+targets: `make bench`, `make cases` (regenerates `tests/cases` from the model),
+`make synth`, `make floorplan`, `make place`, `make check-cells`.
+
+Tools it needs, all used where they are installed: the `signoff` command (the
+project's sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator,
+Icarus Verilog, KLayout, and Python 3 (the model generator also needs NumPy).
+
+## Where things are
+
+| path | contents |
+|---|---|
+| `doc/specification.rst` | the specification: line format, datapath, training, control, clocks |
+| `doc/interface.rst` | ports, packets, registers, RAM windows and the outcome of meeting requests |
+| `doc/floorplan.rst` | floorplan, power grid and clock structure with the derived sizes |
+| `doc/area.rst` | the cell list's area cost at trial synthesis and the outline |
+| `doc/design_review.rst` | the plan's review and the test or run that covers each finding |
+| `rtl/` | the SystemVerilog, one module per file |
+| `tb/` | the self-checking testbench |
+| `model/` | the cycle-level reference model, the line-format generator and the case generator |
+| `tests/cases/` | the bench cases that the model writes (generated, `python3 -m model.cases`) |
+| `flow/` | cell list and its check, constraints, the ORFS configuration and its hooks |
+| `signoff/` | the sign-off configuration and the locked limits |
+| `runs/` | the run table and the records of runs that decided something |
