@@ -194,8 +194,8 @@ Power grid
      - standard-cell area
    * - met5
      - horizontal
-     - 3.2
-     - 54.4
+     - 6.4
+     - 40.8
      - die edge to die edge, over the macros
 
 The met5 straps cross every macro and join its met4 ``vccd1`` and ``vssd1``
@@ -206,47 +206,51 @@ by the drop, since each channel keeps 40 um of rows between its halos and every
 channel row must meet a strap of each net (``36.8 + 1.6 < 40``).
 
 The budget is a static drop of 3% (54 mV) on each net, with each SRAM at
-5 mW. A met5 strap of length ``L`` and width ``w``, fed at both ends and loaded
-evenly with current ``I``, drops ``I R / 8`` at its middle, where
-``R = 0.0285 L / w`` ohm. For ``L`` = 2930.66 um and ``w`` = 3.2 um, ``R`` is
-26.1 ohm and the drop is 3.26 ohm times the strap current.
+5 mW. A met5 strap of length ``L`` and width ``w`` has ``R = 0.0285 L / w`` ohm
+and is fed at both ends. Loaded evenly with current ``I``, it drops ``I R / 8``
+at its middle. A load bunched at the middle drops up to ``I R / 4``. For
+``L`` = 2930.66 um and ``w`` = 6.4 um, ``R`` is 13.05 ohm.
 
-* The logic lies in the band, 592 um high, which 11 straps of each net cross.
-  With ``P`` mW of logic a band strap carries ``P / 1.8 / 11`` mA, so the drop
-  is ``0.165 P`` mV.
-* A capture macro draws 2.78 mA over the 8 straps of each net that cross it.
+* The logic lies in the band, 592 um high, which about 14.5 straps of each net
+  cross at a pitch of 40.8 um. With ``P`` mW of logic a band strap carries
+  ``P / 1.8 / 14.5`` mA, so the drop lies between ``0.062 P`` and ``0.125 P`` mV.
+* A capture macro draws 2.78 mA over the 11 straps of each net that cross it.
   A point load ``I`` at distance ``a`` from one edge drops
-  ``I 0.0285 a (L - a) / (w L)``, which is 2.2 mV for the macro nearest the
+  ``I 0.0285 a (L - a) / (w L)``, which is 0.8 mV for the macro nearest the
   middle.
-* The met4 straps and met1 rails add little. A rail segment between met4
-  straps carries a few microamperes, and a met4 segment between met5 straps
-  about 0.1 mA over 1.6 ohm.
+* The met4 straps and met1 rails add well under 1 mV. A rail segment between
+  met4 straps carries tens of microamperes over 10 ohm, and a met4 segment
+  between met5 straps about 0.4 mA over 1.2 ohm.
 
-The timer's estimate of the logic power at the placement is 216 mW at the
-typical corner, with every input toggling at 0.2 and the activity propagated
-through the netlist (246 mW with the SRAMs). The formula then gives 36 mV, or
-2.0%. The static analysis of the placed design (``analyze_power_grid``, fed
-only at the strap ends) comes within 6 mV of it.
+The logic power is the uncertain term. The timer's vectorless estimate on the
+placed netlist, at the typical corner with every input toggling at 0.2 and the
+activity propagated through the logic, is 452 mW (482 mW with the SRAMs). The
+same estimate gave 216 mW on the trial netlist, so it moves a lot with the
+netlist, and we size the grid for the higher figure. The formula then gives 28
+to 56 mV, and the static analysis of the placed design (``analyze_power_grid``,
+fed only at the strap ends) finds 48 mV.
 
 .. list-table::
    :header-rows: 1
 
-   * - met5 straps
-     - VDD drop
-     - VSS drop
-   * - 1.6 um at 54.4 um
-     - 64.7 mV (3.60%)
-     - 59.7 mV (3.32%)
-   * - 3.2 um at 54.4 um
-     - 41.2 mV (2.29%)
-     - 37.8 mV (2.10%)
+   * - met5 straps (width at pitch, um)
+     - VDD drop at 482 mW
+     - VSS drop at 482 mW
+   * - 3.2 at 54.4
+     - 98.0 mV (5.45%)
+     - 90.9 mV (5.05%)
+   * - 6.4 at 54.4
+     - 59.9 mV (3.33%)
+     - 56.0 mV (3.11%)
+   * - 6.4 at 40.8
+     - 48.0 mV (2.66%)
+     - 47.2 mV (2.62%)
 
-The worst point is not in the middle but over the DFE at the east end of the
-band (x = 2530 to 2630 um), where the power density is highest. With 3.2 um
-straps the grid keeps the 3% budget up to about 320 mW in total, and straps of
-1.6 um at the same pitch would not have kept it. The strap current stays far
-below the met5 limit (10.17 mA/um, 32 mA for a 3.2 um strap) and the via4
-limit (2.49 mA a cut).
+The worst point lies over the trainer at x = 2300 um, 630 um from the east
+edge, where the power density is highest. The straps cover 31% of met5,
+which is cheap here, because signal routing used 1.7% of met5 at the
+placement. The strap current stays far below the met5 limit (10.17 mA/um, 65 mA
+for a 6.4 um strap) and the via4 limit (2.49 mA a cut).
 
 Clocks
 ------
@@ -279,7 +283,7 @@ repair is skipped.
      - ``sym_clk``
      - 5.0 ns input delay
      - 12.5 - 5.0 - 0.33 - 0.48 (setup) = 6.69
-     - 5.3
+     - 5.4
    * - east port register to ``dec_*``
      - ``sym_clk``
      - 4.4 ns output delay
@@ -289,12 +293,12 @@ repair is skipped.
      - ``sys_clk``
      - 10.0 ns each way
      - 20 - 10 - 0.33 = 9.67
-     - 5.6 in, 6.8 out
+     - 5.6 in, 7.5 out
 
 The receive and decision budgets leave room for an input buffer and a few
 hundred micrometres of wire on each side. The placer puts the receive port
-registers within 130 um of the west pins and the decision registers about
-300 um from the east pins, where the DFE ends. The shift mode runs both clocks
+registers within 140 um of the west pins and the decision registers within
+330 um of the east pins, where the DFE ends. The shift mode runs both clocks
 at 50 ns with 20 ns scan port budgets and is not critical.
 
 Scan
@@ -318,7 +322,7 @@ register of the other clock or from a tie cell captures a crossing, and it
 never ends a chain. When such a flop drives only one flop of its own clock (a
 synchronizer's first stage), its second stage follows it in the chain, so the
 first stage reaches no other flop. No chain mixes clocks or edges, so no lockup
-latch is needed. In the placed design chains 0 to 6 hold 765 to 767 flops and
+latch is needed. In the placed design chains 0 to 6 hold 767 to 770 flops and
 chain 7 holds 66.
 
 Placement
@@ -332,7 +336,7 @@ placement, clock tree and global routing the tie cells get a free site on each
 side (``flow/tie_padding.tcl``), since ``conb_1`` abutting some cells breaks
 npc.2.
 
-The table gives the run for the netlist above (67,264 cells, 5,427 flops), on
+The table gives the run of the placed netlist (62,601 cells, 5,438 flops) on
 four threads.
 
 .. list-table::
@@ -341,31 +345,36 @@ four threads.
    * - stage
      - time
      - result
+   * - synthesis
+     - 2 min
+     - 1,877,725 um2 with the macros
    * - floorplan, macros, taps, grid
-     - 1.5 min
-     - 47.0% utilization with the scan flops
+     - 1.2 min
+     - 46.3% utilization with the scan flops
    * - global placement with the stitch
-     - 44 min
-     - timing-driven repair adds 12% of cell area
+     - 41 min
+     - timing-driven repair adds 11.9% of cell area
    * - resizing
-     - 4 min
-     - 134 buffers
+     - 3.5 min
+     - 118 buffers
    * - detailed placement
-     - 4 min
-     - largest move 156 um, no violations
+     - 3.2 min
+     - largest move 163 um, no violations
    * - placed
      -
-     - 113,962 instances, 48.9% utilization
+     - 108,555 instances, 48.0% utilization
 
 Almost all of the global placement time goes into the repair inside the
-timing-driven iterations. Without the timing mode the placer itself takes
-2 min, but the repair that follows had not finished after 20 min.
+timing-driven iterations. Without the timing mode the placer itself took
+2 min on an earlier netlist, but the repair that follows had not finished
+after 20 min.
 
 A trial global route of the placed design (with the adjustments of 0.45 on
 met1, 0.35 on met2 and 0.10 above, set by ``flow/global_route.tcl``) finished
-in 19 s without overflow. Its use of the capacity was 30% on met1, 25% on met2,
-16% on met3, 3.4% on met4 and 2.8% on met5. It confirmed the 6.9 um routing
-cells from the die origin that the edge rule above assumes.
+in under a minute without overflow. It used 28.8% of the capacity on met1,
+23.7% on met2, 15.0% on met3, 3.5% on met4 and 1.7% on met5, and its guides
+confirm the 6.9 um routing cells from the die origin that the edge rule above
+assumes.
 
 Placed timing at ss_100C_1v60, with placement parasitics and ideal clocks:
 
@@ -375,41 +384,44 @@ Placed timing at ss_100C_1v60, with placement parasitics and ideal clocks:
    * - from, to
      - worst setup slack (ns)
      - failing endpoints
-   * - ``u_dfe``, ``u_dfe``
-     - -0.732
-     - 189
-   * - ``u_dfe``, ``u_snr``
-     - -0.167
-     - 11
-   * - ``u_ffe``, ``u_corr``
-     - -0.036
-     - 1
    * - ``u_lms``, ``u_lms``
-     - 0.150
+     - -0.120
+     - 11
+   * - ``u_dfe``, ``u_dfe``
+     - 0.015
      - 0
-   * - ``u_ffe``, ``u_ffe``
-     - 0.195
+   * - ``u_ffe``, ``u_corr``
+     - 0.051
+     - 0
+   * - ``u_corr``, ``u_corr`` and ``u_ffe``, ``u_ffe``
+     - 0.220
+     - 0
+   * - ``u_dfe``, ``u_snr``
+     - 0.649
      - 0
    * - every other pair
-     - 0.36 or more
+     - 1.48 or more
      - 0
 
-The total negative slack was -86.2 ns and the worst hold slack +0.24 ns. The
-worst path builds the first-tap table (``b_live`` to ``tap1_val``) through a
-ripple chain of 32 gates and 9.9 ns, to which the wire adds about 1.4 ns. The
-placer spreads the DFE over the band: its coefficient and candidate registers
-sit next to the FFE (x = 600 to 1100 um), its first-tap table and decision end
-near the east pins (x = 2500 to 2900 um), and the trainer lies between them
-under the north macros. The FFE holds the west end with the correlator in the
-north-west corner above it, the link and control sit west of the reference
-macro, and the SNR estimator sits next to the control, about 1 mm from the
-DFE's measurement registers, which costs the DFE to SNR paths about 2 ns of
-buffered wire.
+The total negative slack is -1.17 ns and the worst hold slack +0.30 ns. The
+worst path (``u_lms.pair_sum`` to ``u_lms.error``) is a ripple chain of about
+30 gates and 10.1 ns, to which the buffered wire adds about 0.9 ns. The DFE's worst path
+was -0.73 ns on the trial netlist, where the first-tap table was built through
+a ripple chain with 1.4 ns of wire, and the RTL now writes that table from the
+product registers.
 
-Placement guides were tried to keep the DFE and SNR east of x = 1750 um and
-the FFE west of x = 1150 um, as large inclusive regions. The placer keeps every
-other cell out of a region, so such guides act as fences and left the rest of
-the logic at 197% of its area (GPL-0301). We keep the placement unguided.
+The FFE holds the west end of the band with the correlator in the north-west
+corner above it. The link and control sit west of the reference macro with the
+SNR estimator, and the trainer fills the middle under the north macros and the
+north-east corner. The placer splits the DFE. Its coefficient and candidate
+registers sit next to the FFE (x = 600 to 1100 um), and its first-tap table and
+decision end near the east pins (x = 2400 to 2870 um).
+
+Placement guides were tried on the trial netlist to keep the DFE and SNR east
+of x = 1750 um and the FFE west of x = 1150 um, as large inclusive regions. The
+placer keeps every other cell out of a region, so such guides act as fences
+and left the rest of the logic at 197% of its area (GPL-0301). We keep the
+placement unguided.
 
 Checks
 ------
@@ -428,4 +440,7 @@ taps in the channels, every pin on its edge and layer and none above a macro,
 the grid's layers and its met5 pins on the west and east edges, and the eight
 chains (every flop on exactly one chain, one clock and edge a chain, none ending
 on a crossing). ``DAMAGE=1`` turns a capture macro, moves ``dec_valid`` to the
-west edge and cuts chain 3 in memory first, and the check must then fail.
+west edge and cuts chain 3 in memory first, and the check must then fail. On
+the placed design every check passes, and the damaged copy fails seven of them
+(the turned macro's row, state, edge and band, the cells now within its halo,
+the moved pin and the cut chain).

@@ -184,7 +184,7 @@ foreach macro $north {
     [lindex $macro 4] $bottom $into]
 }
 set band [expr {$north_bottom - $south_top}]
-check [expr {$band >= 530.0}] [format "macro-free band %.1f um high (about 540)" $band]
+check [expr {$band >= 530.0}] [format "macro-free band %.1f um high (at least 530)" $band]
 
 # Channels and their soft blockages
 set soft {}

@@ -21,7 +21,7 @@ export SDC_FILE = $(FLOW_DIR)/constraints/bluetail_eq.sdc
 # input pin a gate area, which the kit's LEFs lack, so that antenna repair sees
 # the nets into the macros. The Liberty copies drop the 0.04 ns transition
 # limit on the address and mask pins, which ends the characterized range and
-# which no driver meets at the slow corner; the SDC's limit applies instead.
+# which no driver meets at the slow corner, so the SDC's limit applies there.
 SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_VIEWS = $(WORK_HOME)/sram_views
 SRAMS = sky130_sram_1kbyte_1rw1r_8x1024_8 \

@@ -18,7 +18,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core_grid -voltage_domains CORE -pins met5
 add_pdn_stripe -grid core_grid -layer met1 -width 0.48 -followpins
 add_pdn_stripe -grid core_grid -layer met4 -width 1.6 -pitch 36.8 -offset 9.2
-add_pdn_stripe -grid core_grid -layer met5 -width 3.2 -pitch 54.4 -offset 8.16 -extend_to_boundary
+add_pdn_stripe -grid core_grid -layer met5 -width 6.4 -pitch 40.8 -offset 8.16 -extend_to_boundary
 add_pdn_connect -grid core_grid -layers {met1 met4}
 add_pdn_connect -grid core_grid -layers {met4 met5}
 
