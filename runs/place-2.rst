@@ -57,7 +57,14 @@ placer works through 66,000 nets one by one. A trial without timing-driven
 placement placed in 2 minutes but spent as long in the following
 ``repair_design``, so the flow keeps timing-driven placement.
 
-Not checked in this run: hold (ideal clocks), routing congestion, the shift
-mode's timing.
+This run still had met5 straps of 3.2 um at 54.4 um pitch. OpenROAD's static
+analysis on its placement, fed only at the strap ends and at a vectorless 482
+mW (tt, input activity 0.2, the six SRAMs at 5 mW), read 5.45% on VDD and
+5.05% on VSS, over the 3% budget. Straps of 6.4 um at 40.8 um read 2.66% and
+2.62%, and the grid was changed to that (commit 2cfc3c5); the next run
+places with it. A trial global route of this placement had no overflow.
+
+Not checked in this run: hold (ideal clocks), the shift mode's timing, and
+power from the bench's workload.
 
 .. image:: place-2.png

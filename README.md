@@ -35,7 +35,7 @@ have not been run yet, so every layout target after placement is open.
 | size | about 37,000 cells (estimate), `FFE_TAPS` 12 to 20 | 62,601 instances synthesized at `FFE_TAPS` = 12; planned size corrected to 74,000 (`doc/area.rst`) | `place-2`, ff759fe |
 | outline | 2:1, long axis west to east, 46% starting utilization | core 2910.42 x 1455.20 um, 46.3% at start, 48% after placement | `place-2`, ff759fe |
 | layers | met1 to met5 | met1 to met5 in the flow settings (`flow/check_floorplan.tcl`) | `place-2`, ff759fe |
-| IR drop | within 3% per rail, each SRAM at 5 mW | estimate on the placed design at typical, activity 0.2: 2.29% VDD, 2.10% VSS; sign-off not run | placed `base`, 27c132f |
+| IR drop | within 3% per rail, each SRAM at 5 mW | estimate, OpenROAD static analysis of the placed design fed at the strap ends, vectorless 482 mW at tt: 2.66% VDD, 2.62% VSS; sign-off's workload analysis not run | `place-2` cells with the grid of 2cfc3c5 |
 | sign-off | SIGNOFF PASS | lock, design, bench, coverage, mutants pass; `--early` passes; the whole run not yet made | open |
 
 ## Running it
