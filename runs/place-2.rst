@@ -62,7 +62,8 @@ analysis on its placement, fed only at the strap ends and at a vectorless 482
 mW (tt, input activity 0.2, the six SRAMs at 5 mW), read 5.45% on VDD and
 5.05% on VSS, over the 3% budget. Straps of 6.4 um at 40.8 um read 2.66% and
 2.62%, and the grid was changed to that (commit 2cfc3c5); the next run
-places with it. A trial global route of this placement had no overflow.
+places with it. A trial global route of the first placement had no overflow
+(met1 28.8%, met2 23.7%, met3 15.0% used).
 
 Not checked in this run: hold (ideal clocks), the shift mode's timing, and
 power from the bench's workload.
