@@ -82,6 +82,7 @@ module bluetail_eq_tb_link (
   int sysrst_request;
   int sysrst_left;
   int sys_rise_edge;
+  int sym_rise_sys_edge;
   logic sym_reset_noted;
   logic probe_armed;
   logic probe_waiting;
@@ -286,6 +287,7 @@ module bluetail_eq_tb_link (
     logic in_taken;
     logic out_taken;
     logic sys_in_reset;
+    logic link_in_reset;
     logic reset_between;
     logic response_ends;
 
@@ -295,7 +297,11 @@ module bluetail_eq_tb_link (
     out_data = cfg_out_data;
     in_taken = cfg_in_valid && in_ready;
     out_taken = out_valid && cfg_out_ready;
-    sys_in_reset = !sys_rst_n || sys_edges - sys_rise_edge <= 2;
+    sys_in_reset = !sys_rst_n || sys_edges - sys_rise_edge <= 3;
+    // the sys_clk half of the link also leaves a sym_clk reset through its own synchronizer
+    if (sym_rst_n && !previous_sym_rst_n)
+      sym_rise_sys_edge = sys_edges - 1;
+    link_in_reset = !sym_rst_n || sys_edges - sym_rise_sys_edge <= 3;
     reset_between = !sys_rst_n || !previous_sys_rst_n || !sym_rst_n || !previous_sym_rst_n;
     response_ends = out_taken && response_phase && response_word0[15:14] == 2'b10;
 
@@ -305,6 +311,8 @@ module bluetail_eq_tb_link (
         fail("cfg_in_ready high while the sys_clk domain is in reset");
       if (in_ready && sym_in_reset)
         fail("cfg_in_ready high while the sym_clk domain is in reset");
+      if (in_ready && link_in_reset)
+        fail("cfg_in_ready high before the link leaves the sym_clk reset at the third sys_clk edge");
       if (in_ready && ready_must_drop)
         fail("cfg_in_ready high in the cycle after a request was taken");
       if (in_ready && read_open && !response_ends)
@@ -442,6 +450,7 @@ module bluetail_eq_tb_link (
     sysrst_request = 0;
     sysrst_left = 0;
     sys_rise_edge = -100;
+    sym_rise_sys_edge = -100;
     sym_reset_noted = 0;
     probe_armed = 0;
     probe_waiting = 0;
