@@ -63,6 +63,7 @@
       "+case=sym_reset",
       "+case=sys_reset",
       "+case=slip",
+      "+case=s1_threshold",
       "+case=backpressure",
       "+case=abandon",
       "+case=registers"

@@ -27,7 +27,7 @@ LEAD = 200
 class Case:
     def __init__(self, name, notes, payload_len=SHORT_P, response=MODERATE, gain=0.45,
                  noise=1.5, seed=1, blocks=4.0, lengths=None, slips=None, blank_s1=(),
-                 disturbances=(), write_length=True):
+                 disturbances=(), inversions=(), write_length=True):
         self.name = name
         self.notes = notes
         self.payload_len = payload_len
@@ -39,6 +39,7 @@ class Case:
         self.slips = dict(slips or {})
         self.blank_s1 = tuple(blank_s1)
         self.disturbances = list(disturbances)
+        self.inversions = list(inversions)
         self.events = []
         self.delay = max(range(len(response)), key=lambda i: abs(response[i])) // 2
         if write_length and payload_len != rx.RESET_VALUES[rx.PAYLOAD_LEN]:
@@ -85,7 +86,8 @@ def run(case, write_delay=WRITE_DELAY, read_delay=READ_DELAY, ffe_taps=rx.FFE_TA
 
     transmitter = lf.Transmitter(case.seed, case.payload_len, payload_state, case.lengths,
                                  case.slips, case.blank_s1)
-    channel = Channel(case.response, case.gain, case.noise, case.seed, case.disturbances)
+    channel = Channel(case.response, case.gain, case.noise, case.seed, case.disturbances,
+                      case.inversions)
 
     actions = {}
     reads = []
@@ -336,6 +338,30 @@ def rollback():
     current.read(current.line(3, 1000), rx.ROLLBACKS)
     current.read(current.line(3, 1300), rx.COEF + 2)
     current.read(current.line(3, 1600), rx.STATUS)
+    return current
+
+
+@case
+def s1_threshold():
+    current = Case("s1_threshold", "S1 metrics 2 below and exactly at CORR_THRESH=66 in blocks 0 and 1, "
+                   "then clean S1", noise=1.0, seed=18, blocks=3.96)
+    at_start(current, (rx.TRAIN_EPOCHS, 1), (rx.CORR_THRESH, 66))
+
+    # block 0: phase 1 wrong on 32 S1 symbols (metric 64), phase 0 on 40 (metric 48)
+    for i in range(128):
+        if i % 4 == 2:
+            current.inversions.append((current.line(0, 16 + i), 1))
+        if i % 4 == 0 or i % 16 == 1:
+            current.inversions.append((current.line(0, 16 + i), 0))
+
+    # block 1: phase 1 wrong on 31 S1 symbols (metric 66, a match), phase 0 on 48
+    for i in range(128):
+        if i % 4 == 0 and i != 64:
+            current.inversions.append((current.line(1, 16 + i), 1))
+        if i % 4 == 1 or i % 8 == 2:
+            current.inversions.append((current.line(1, 16 + i), 0))
+    current.read(current.line(1, 2000), rx.STATUS)
+    current.read(current.line(2, 2000), rx.S1_MISSES)
     return current
 
 

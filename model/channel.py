@@ -11,10 +11,11 @@ class Channel:
     Samples are gain * response * symbol / 2 plus Gaussian noise of standard
     deviation noise (in LSB), rounded and saturated to 8 bits. disturbances
     is a list of (first_line, last_line, gain_scale, noise) that replace the
-    gain scale and noise on those lines.
+    gain scale and noise on those lines. inversions holds (line, phase) pairs
+    whose sample has its sign turned after the ADC.
     """
 
-    def __init__(self, response, gain, noise, seed, disturbances=()):
+    def __init__(self, response, gain, noise, seed, disturbances=(), inversions=()):
         self.even = list(response[0::2])
         self.odd = list(response[1::2])
         self.length = max(len(self.even), len(self.odd))
@@ -23,6 +24,7 @@ class Channel:
         self.gain = gain
         self.noise = noise
         self.disturbances = list(disturbances)
+        self.inversions = set(inversions)
         self.rng = numpy.random.default_rng(seed)
         self.normal = []
         self.history = [0.0] * self.length
@@ -50,4 +52,12 @@ class Channel:
         late = sum(h * x for h, x in zip(self.odd, self.history))
         sample0 = self.quantize(gain * early / 2 + noise * self._gauss())
         sample1 = self.quantize(gain * late / 2 + noise * self._gauss())
+        if (line, 0) in self.inversions:
+            sample0 = self.invert(sample0)
+        if (line, 1) in self.inversions:
+            sample1 = self.invert(sample1)
         return sample0, sample1
+
+    @staticmethod
+    def invert(sample):
+        return -1 if sample == 0 else max(-128, min(127, -sample))
