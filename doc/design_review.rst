@@ -57,8 +57,9 @@ column says, and no requirement was eased. The last column names the bench run
        slot only on a good verdict for a block that ran it. Valid bits in
        flops. A rollback owns the shadows until its swap, a fade with no valid
        slot keeps the current set, and only a complete set is swapped.
-     - Bench run ``fade`` (fade after good blocks, fade with no valid slot, a
-       hand-over racing a rollback).
+     - Bench runs ``fade`` (fade after good blocks, fade with no valid slot, a
+       hand-over racing a rollback) and ``rollback`` (a fade brings back a
+       saved set that differs from the live one).
    * - 5
      - No reset reached the register file or the sym_clk half of the link, so
        format lengths were unknown at power-up, and after a sys_clk reset a
