@@ -29,7 +29,7 @@ have not been run yet, so every layout target after placement is open.
 | hold | 50 ps uncertainty, at ss and ff | not yet run (no clock tree) | open |
 | port budgets | rx 5.0 ns in, dec 4.4 ns out, cfg 10 ns each way, from the mean clock arrival | constraints pass `signoff --early` (lock, constrained, exceptions, sdc) | `place-2`, ff759fe |
 | latency | at most 8 symbol clocks, same in every mode and across swaps | 8 (`bench_latency_cycles`) in every bench run | bench, ff759fe |
-| throughput | one symbol per clock | 1000 decisions per 1000 cycles (`bench_symbols_per_kcycle`), 265.0 Mb/s payload in mode 7 | bench, ff759fe |
+| throughput | one symbol per clock | 1000 decisions per 1000 cycles (`bench_symbols_per_kcycle`), which the mode table turns into 265.0 Mb/s of payload in mode 7 | bench, ff759fe |
 | modes | func and 20 MHz shift, full scan, clock gating | 8 chains (7 x 767 to 770 sym_clk flops, 66 sys_clk flops), 4 clock gates; shift timing not yet run | `place-2`, ff759fe |
 | cell list | zero off-list instances at every stage | zero in the synthesized, floorplan and placed netlists | `place-2`, ff759fe |
 | size | about 37,000 cells (estimate), `FFE_TAPS` 12 to 20 | 62,601 instances synthesized at `FFE_TAPS` = 12; planned size corrected to 74,000 (`doc/area.rst`) | `place-2`, ff759fe |
@@ -49,11 +49,13 @@ It runs the model's own tests, the sign-off checks `lock`, `design`, `bench`,
 list, floorplan and placement, the cell-list check on every netlist, `signoff
 run --early` on the placed database and the floorplan target check. Other
 targets: `make bench`, `make cases` (regenerates `tests/cases` from the model),
-`make synth`, `make floorplan`, `make place`, `make check-cells`.
+`make synth`, `make floorplan`, `make place`, `make check-cells`,
+`make check-floorplan`, `make report-placed` (setup slack by unit and the DFE
+loop paths) and `make picture`.
 
 Tools it needs, all used where they are installed: the `signoff` command (the
-project's sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator,
-Icarus Verilog, KLayout, and Python 3 (the model generator also needs NumPy).
+project's sign-off, which runs Verilator for the bench), OpenROAD-flow-scripts
+with OpenROAD and Yosys, and Python 3 with NumPy for the model.
 
 ## Where things are
 
