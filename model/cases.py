@@ -21,7 +21,7 @@ READ_STABLE = 200
 MODERATE = (0.1, 0.4, 1.0, 0.7, 0.3, 0.12, 0.05, 0.02)
 STRONG_POST = (0.02, 0.25, 1.0, 0.8, 0.55, 0.38, 0.2, 0.12, 0.06, 0.03)
 SHORT_P = 512
-LEAD = 200
+LEAD_IN = 200
 
 
 class Case:
@@ -55,7 +55,7 @@ class Case:
 
     def line(self, block, pos=0):
         """Line at which the pair carrying tx position pos of tx block block is newest."""
-        t = LEAD + self.delay + pos
+        t = LEAD_IN + self.delay + pos
         for b in range(block):
             t += lf.block_length(self.block_p(b)) + self.slips.get(b, 0)
         return t
@@ -108,7 +108,7 @@ def run(case, write_delay=WRITE_DELAY, read_delay=READ_DELAY, ffe_taps=rx.FFE_TA
     resume = -1
     start = time.time()
     for t in range(length):
-        if t >= LEAD:
+        if t >= LEAD_IN:
             symbol = transmitter.next_symbol()
             sample0, sample1 = channel.pair(t, symbol)
             valid = 1
@@ -182,7 +182,7 @@ def block_errors(case, result):
     for line, word in enumerate(result["dec"]):
         if not word >> 20:
             continue
-        index = line - 8 - case.delay - LEAD
+        index = line - 8 - case.delay - LEAD_IN
         segment = (word >> 1) & 7
         if not 0 <= index < len(sent) or segment not in (lf.HEADER_SEGMENT, lf.PAYLOAD_SEGMENT):
             continue
@@ -202,7 +202,7 @@ def decision_errors(case, result):
     for line, word in enumerate(result["dec"]):
         if not word >> 20:
             continue
-        index = line - 8 - case.delay - LEAD
+        index = line - 8 - case.delay - LEAD_IN
         if not 0 <= index < len(sent):
             continue
         segment = (word >> 1) & 7
