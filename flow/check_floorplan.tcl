@@ -2,8 +2,8 @@
 #   make -C $FLOW_HOME DESIGN_CONFIG=$PWD/flow/config.mk run RUN_SCRIPT=$PWD/flow/check_floorplan.tcl
 # PLACED_ODB and FLOORPLAN_ODB name other databases than the variant's
 # 3_place.odb and 2_floorplan.odb. DAMAGE=1 spoils the placed design in memory
-# first (a capture macro turned, a pin moved west, a chain cut), so the check
-# must fail.
+# first (a capture macro turned, the reference macro moved onto the snapshot
+# macro, a power pin cut, a pin moved west, a chain cut), so the check must fail.
 
 set placed_odb $::env(RESULTS_DIR)/3_place.odb
 if { [info exists ::env(PLACED_ODB)] } {
@@ -119,6 +119,15 @@ if { [info exists ::env(DAMAGE)] && $::env(DAMAGE) } {
     }
   }
   place_pin -pin_name dec_valid -layer met3 -location {0 700} -pin_size {0.9 0.3} -force_to_die_boundary
+  set reference [$block findInst u_reference_ram.u_sram]
+  $reference setPlacementStatus PLACED
+  $reference setLocation [lindex [[$block findInst u_snapshot_ram.u_sram] getLocation] 0] \
+    [lindex [$reference getLocation] 1]
+  foreach iterm [[lindex [$block getInsts] 0] getITerms] {
+    if { [[$iterm getMTerm] getSigType] eq "POWER" } {
+      $iterm disconnect
+    }
+  }
   set cut [[[$block findBTerm scan_in\[3\]] getNet] getITerms]
   foreach iterm $cut {
     $iterm disconnect
@@ -443,6 +452,58 @@ foreach {number port} $chain_clocks {
 set unchained [expr {[dict size $scan_flops] - [dict size $seen]}]
 check [expr {[llength $chain_failures] == 0 && $unchained == 0}] \
   "8 chains, one clock and edge each, none ending on a synchronizer, $unchained flops left out [lrange $chain_failures 0 4]"
+
+# Supplies: every power and ground pin of every instance on a supply net
+set unsupplied {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if { $type ne "POWER" && $type ne "GROUND" } {
+      continue
+    }
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net getSigType] ne $type } {
+      lappend unsupplied "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+check [expr {[llength $unsupplied] == 0}] \
+  "[llength $unsupplied] supply pins off their supply nets [lrange $unsupplied 0 4]"
+
+# Macros: on the manufacturing grid, inside the die, no two overlapping
+set grid [[$block getTech] getManufacturingGrid]
+set macros {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    lappend macros $inst
+  }
+}
+set die [$block getDieArea]
+set illegal {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  set x [lindex [$inst getLocation] 0]
+  set y [lindex [$inst getLocation] 1]
+  if { $x % $grid != 0 || $y % $grid != 0 } {
+    lappend illegal "[$inst getName] off grid"
+  }
+  if { [$box xMin] < [$die xMin] || [$box yMin] < [$die yMin]
+       || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax] } {
+    lappend illegal "[$inst getName] outside the die"
+  }
+  foreach other $macros {
+    if { [$other getName] <= [$inst getName] } {
+      continue
+    }
+    set b [$other getBBox]
+    if { [$box xMin] < [$b xMax] && [$b xMin] < [$box xMax]
+         && [$box yMin] < [$b yMax] && [$b yMin] < [$box yMax] } {
+      lappend illegal "[$inst getName] overlaps [$other getName]"
+    }
+  }
+}
+check [expr {[llength $illegal] == 0}] \
+  "[llength $macros] macros on the grid, inside the die, apart [lrange $illegal 0 4]"
 
 # Placement
 set unplaced 0

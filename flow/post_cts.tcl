@@ -10,3 +10,6 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+# tree and repair buffers onto the supply nets
+global_connect
