@@ -65,6 +65,13 @@ mW (tt, input activity 0.2, the six SRAMs at 5 mW), read 5.45% on VDD and
 places with it. A trial global route of the first placement had no overflow
 (met1 28.8%, met2 23.7%, met3 15.0% used).
 
+The floorplan check, extended after this run to supply pins and macro
+legality, fails on this database: 472 power and ground pins of buffers that
+``repair_design`` added after the grid was built are on no net (for example
+``wire24874/VPWR``). The flow now applies the grid's connection rules again
+before each legalization and after the tree's repair (``flow/tie_padding.tcl``,
+``flow/post_cts.tcl``).
+
 Not checked in this run: hold (ideal clocks), the shift mode's timing, and
 power from the bench's workload.
 
