@@ -37,6 +37,15 @@ The records below explain the runs that decided something.
      - -
      - -
      - 2,032,328 (48%)
+   * - ``place-3``
+     - ff759fe
+     - detailed placement
+     - -0.120
+     - -1.17
+     - -
+     - -
+     - -
+     - 2,032,328 (48%)
 
 Records
 -------
@@ -45,3 +54,5 @@ Records
   table writes miss by 0.73 ns and the RTL is changed.
 * ``place-2.rst``: the same flow on the fixed RTL; worst slack -0.120 ns,
   inside the 5% target.
+* ``place-3.rst``: the final grid and supplies connected; the floorplan check
+  passes whole.

@@ -24,18 +24,18 @@ have not been run yet, so every layout target after placement is open.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| symbol clock | 80 MHz (12.5 ns) at ss_100C_1v60, 0.33 ns setup uncertainty, 5% OCV | placed WNS -0.120 ns, TNS -1.17 ns (ideal clocks); DFE loops +0.096 ns (stage 6) and +3.282 ns (stage 7) | `place-2`, ff759fe |
-| system clock | 50 MHz (20 ns) | placed worst slack on sys_clk paths +5.6 ns (`u_link`) | `place-2`, ff759fe |
+| symbol clock | 80 MHz (12.5 ns) at ss_100C_1v60, 0.33 ns setup uncertainty, 5% OCV | placed WNS -0.120 ns, TNS -1.17 ns (ideal clocks); DFE loops +0.096 ns (stage 6) and +3.282 ns (stage 7) | `place-3`, ff759fe |
+| system clock | 50 MHz (20 ns) | placed worst slack on sys_clk paths +5.6 ns (`u_link`) | `place-3`, ff759fe |
 | hold | 50 ps uncertainty, at ss and ff | not yet run (no clock tree) | open |
-| port budgets | rx 5.0 ns in, dec 4.4 ns out, cfg 10 ns each way, from the mean clock arrival | constraints pass `signoff --early` (lock, constrained, exceptions, sdc) | `place-2`, ff759fe |
+| port budgets | rx 5.0 ns in, dec 4.4 ns out, cfg 10 ns each way, from the mean clock arrival | constraints pass `signoff --early` (lock, constrained, exceptions, sdc) | `place-3`, ff759fe |
 | latency | at most 8 symbol clocks, same in every mode and across swaps | 8 (`bench_latency_cycles`) in every bench run | bench, ff759fe |
 | throughput | one symbol per clock | 1000 decisions per 1000 cycles (`bench_symbols_per_kcycle`), which the mode table turns into 265.0 Mb/s of payload in mode 7 | bench, ff759fe |
-| modes | func and 20 MHz shift, full scan, clock gating | 8 chains (7 x 767 to 770 sym_clk flops, 66 sys_clk flops), 4 clock gates; shift timing not yet run | `place-2`, ff759fe |
-| cell list | zero off-list instances at every stage | zero in the synthesized, floorplan and placed netlists | `place-2`, ff759fe |
-| size | about 37,000 cells (estimate), `FFE_TAPS` 12 to 20 | 62,601 instances synthesized at `FFE_TAPS` = 12; planned size corrected to 74,000 (`doc/area.rst`) | `place-2`, ff759fe |
-| outline | 2:1, long axis west to east, 46% starting utilization | core 2910.42 x 1455.20 um, 46.3% at start, 48% after placement | `place-2`, ff759fe |
-| layers | met1 to met5 | met1 to met5 in the flow settings (`flow/check_floorplan.tcl`) | `place-2`, ff759fe |
-| IR drop | within 3% per rail, each SRAM at 5 mW | estimate, OpenROAD static analysis of the placed design fed at the strap ends, vectorless 482 mW at tt: 2.66% VDD, 2.62% VSS; sign-off's workload analysis not run | `place-2` cells with the grid of 2cfc3c5 |
+| modes | func and 20 MHz shift, full scan, clock gating | 8 chains (7 x 767 to 770 sym_clk flops, 66 sys_clk flops), 4 clock gates; shift timing not yet run | `place-3`, ff759fe |
+| cell list | zero off-list instances at every stage | zero in the synthesized, floorplan and placed netlists | `place-3`, ff759fe |
+| size | about 37,000 cells (estimate), `FFE_TAPS` 12 to 20 | 62,601 instances synthesized at `FFE_TAPS` = 12; planned size corrected to 74,000 (`doc/area.rst`) | `place-3`, ff759fe |
+| outline | 2:1, long axis west to east, 46% starting utilization | core 2910.42 x 1455.20 um, 46.3% at start, 48% after placement | `place-3`, ff759fe |
+| layers | met1 to met5 | met1 to met5 in the flow settings (`flow/check_floorplan.tcl`) | `place-3`, ff759fe |
+| IR drop | within 3% per rail, each SRAM at 5 mW | estimate, OpenROAD static analysis of the placed design fed at the strap ends, vectorless 482 mW at tt: 2.66% VDD, 2.62% VSS; sign-off's workload analysis not run | `place-3`, ff759fe |
 | sign-off | SIGNOFF PASS | lock, design, bench, coverage, mutants pass; `--early` passes; the whole run not yet made | open |
 
 ## Running it
