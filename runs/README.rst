@@ -46,6 +46,15 @@ The records below explain the runs that decided something.
      - -
      - -
      - 2,032,328 (48%)
+   * - ``cts-1``
+     - ff759fe
+     - clock tree (global route unfinished)
+     - -0.112
+     - -
+     - +0.051
+     - -
+     - -
+     - -
 
 Records
 -------
@@ -56,3 +65,5 @@ Records
   inside the 5% target.
 * ``place-3.rst``: the final grid and supplies connected; the floorplan check
   passes whole.
+* ``cts-1.rst``: the first clock tree; setup -0.112 ns after repair, hold met,
+  SRAMs on a tree of their own.
