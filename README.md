@@ -28,8 +28,8 @@ have not been run yet, so every layout target after placement is open.
 | system clock | 50 MHz (20 ns) | placed worst slack on sys_clk paths +5.6 ns (`u_link`) | `place-3`, ff759fe |
 | hold | 50 ps uncertainty, at ss and ff | not yet run (no clock tree) | open |
 | port budgets | rx 5.0 ns in, dec 4.4 ns out, cfg 10 ns each way, from the mean clock arrival | constraints pass `signoff --early` (lock, constrained, exceptions, sdc) | `place-3`, ff759fe |
-| latency | at most 8 symbol clocks, same in every mode and across swaps | 8 (`bench_latency_cycles`) in every bench run | bench, ff759fe |
-| throughput | one symbol per clock | 1000 decisions per 1000 cycles (`bench_symbols_per_kcycle`), which the mode table turns into 265.0 Mb/s of payload in mode 7 | bench, ff759fe |
+| latency | at most 8 symbol clocks, same in every mode and across swaps | 8 (`bench_latency_cycles`) in every bench run | bench (12 runs), 5859a25 |
+| throughput | one symbol per clock | 1000 decisions per 1000 cycles (`bench_symbols_per_kcycle`), which the mode table turns into 265.0 Mb/s of payload in mode 7 | bench (12 runs), 5859a25 |
 | modes | func and 20 MHz shift, full scan, clock gating | 8 chains (7 x 767 to 770 sym_clk flops, 66 sys_clk flops), 4 clock gates; shift timing not yet run | `place-3`, ff759fe |
 | cell list | zero off-list instances at every stage | zero in the synthesized, floorplan and placed netlists | `place-3`, ff759fe |
 | size | about 37,000 cells (estimate), `FFE_TAPS` 12 to 20 | 62,601 instances synthesized at `FFE_TAPS` = 12; planned size corrected to 74,000 (`doc/area.rst`) | `place-3`, ff759fe |
