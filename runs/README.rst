@@ -48,11 +48,11 @@ The records below explain the runs that decided something.
      - 2,032,328 (48%)
    * - ``cts-1``
      - ff759fe
-     - clock tree (global route unfinished)
-     - -0.112
-     - -
+     - global route (repair unfinished)
+     - -0.505
+     - -35.9
      - +0.051
-     - -
+     - 0
      - -
      - -
 
@@ -65,5 +65,6 @@ Records
   inside the 5% target.
 * ``place-3.rst``: the final grid and supplies connected; the floorplan check
   passes whole.
-* ``cts-1.rst``: the first clock tree; setup -0.112 ns after repair, hold met,
-  SRAMs on a tree of their own.
+* ``cts-1.rst``: the first clock tree and global route; no overflow, hold met,
+  setup -0.112 ns after the tree and -0.857 ns at global route, where the
+  DFE's stage-6 loop is worst again.

@@ -2,9 +2,9 @@ cts-1: first clock tree on place-3 (partial)
 ============================================
 
 The base flow went on from ``place-3`` into the clock tree and global route
-at 4 threads. The tree step finished (4 minutes 50 seconds); global routing was
-still in its pin-access pass when this record was written, so nothing after
-the tree is recorded here.
+at 4 threads. The tree step finished (4 minutes 50 seconds). Global routing
+finished its routing, and its timing repair was still running when this
+record was written, so the figures after the tree are from the log.
 
 What the tree step said
 -----------------------
@@ -25,13 +25,31 @@ were ``u_corr.g_phase[1].early_count[6]``, ``u_lms.error[10]`` and
 RAM's read data. The tree step's own report (``4_cts_final.rpt``, WNS -1.79
 ns) is from before the hook and does not count.
 
+Global route
+------------
+
+No overflow, 19.2% of the routing resources used::
+
+    [INFO GRT-0096] Final congestion report:
+    Total          1966077        377804           19.22%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 3689988 um
+
+With global-route parasitics, setup fell to -0.857 ns on 501 endpoints, and
+the worst is now the DFE's stage-6 loop (``u_dfe.cand_q[0][198]``), followed
+by the trainer's update steps (``u_lms.g_dfe[7].u_tap.step``). The repair had
+reached -0.505 ns after 255 iterations when the run was stopped with the
+session.
+
 For the next run
 ----------------
 
 * The SRAMs' clock pins sit on their own tree, so their balance with the
   registers that launch and capture their data must be reported (the plan
   asks for it) and probably set by hand.
+* The stage-6 loop lost about 0.9 ns between placement and global route,
+  more than repair recovers. It is the first RTL candidate: the 17 candidate
+  adders spread over a wide area, and the select of stage 7 has 3 ns to
+  spare, so work can move from stage 6 into stage 7 without a new register.
 * The correlator's early count and the trainer's error register each lose
   about 0.1 ns once the tree is in; both are register-to-register paths with
-  a wide fanout and are the next RTL candidates if routing does not recover
-  them.
+  a wide fanout.
