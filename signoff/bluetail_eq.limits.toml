@@ -80,3 +80,10 @@ min = 1000
 [[goal]]
 figure = "bench_latency_cycles"
 max = 8
+
+# Outline at RTL freeze: the 2:1 core that 46% starting utilization gives on
+# the trial netlist (2910.42 x 1455.20 um) with its routable edge margins,
+# a die of 2930.66 x 1487.84 um = 4,360,353 um2.
+[[goal]]
+figure = "die_area_um2"
+max = 4365000
