@@ -97,6 +97,8 @@ module bluetail_eq #(
   logic [15:0]      ep;
   logic [2:0]       next_mode;
   logic [2:0]       blk_mode;
+  logic             mode_load;
+  logic [2:0]       mode_next;
   logic [7:0][15:0] mode_thresh;
   logic [15:0]      fade_thresh;
   logic [3:0]       hysteresis;
@@ -138,7 +140,8 @@ module bluetail_eq #(
     .new_s2_index    (new_s2_index),
     .new_s2_last     (new_s2_last),
     .new_lock_start  (new_lock_start),
-    .blk_mode        (blk_mode),
+    .mode_load       (mode_load),
+    .mode_next       (mode_next),
     .blk_precode     (blk_precode),
     .untrained       (untrained),
     .coef_we         (coef_we),
@@ -368,6 +371,8 @@ module bluetail_eq #(
     .coef_value        (coef_value),
     .swap              (swap),
     .blk_mode          (blk_mode),
+    .mode_load         (mode_load),
+    .mode_next         (mode_next),
     .blk_precode       (blk_precode),
     .untrained         (untrained),
     .coef_rd_index     (coef_rd_index),

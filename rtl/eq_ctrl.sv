@@ -66,6 +66,8 @@ module eq_ctrl #(
   output logic [11:0]            coef_value,
   output logic                   swap,
   output logic [2:0]             blk_mode,
+  output logic                   mode_load,
+  output logic [2:0]             mode_next,
   output logic                   blk_precode,
   output logic                   untrained,
   output logic [4:0]             coef_rd_index,
@@ -267,6 +269,8 @@ module eq_ctrl #(
   assign block_next = block_number + 12'd1;
   assign precode_due = swap_point && precode_arm && precode_block == block_next;
   assign mode_due = swap_point && mode_set_arm && mode_set_block == block_next;
+  assign mode_load = mode_due;
+  assign mode_next = mode_set_mode;
   assign lock_acquired = new_lock_start && !locked;
 
   always_ff @(posedge clk or negedge rst_n) begin

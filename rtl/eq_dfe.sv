@@ -24,7 +24,8 @@ module eq_dfe #(
   input  logic                       new_s2_last,
   input  logic                       new_lock_start,
 
-  input  logic [2:0]                 blk_mode,
+  input  logic                       mode_load,
+  input  logic [2:0]                 mode_next,
   input  logic                       blk_precode,
   input  logic                       untrained,
 
@@ -129,6 +130,20 @@ module eq_dfe #(
   logic cur_is_header;
   logic cur_is_payload;
 
+  // Payload level shift of the block's mode
+  // This register changes with the control unit's blk_mode, so that the DFE
+  // needs no wire from that register across the band. It holds 3 - mode[2:1]
+  // and resets to 3, so synthesis cannot merge it with blk_mode's flops.
+  logic [1:0] payload_shift;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      payload_shift <= 2'd3;
+    end else if (mode_load) begin
+      payload_shift <= 2'd3 - mode_next[2:1];
+    end
+  end
+
   // S2 pilot, one byte a symbol, restarted from the seed at S2 symbol 0
   logic [24:0] pilot_state;
   logic [24:0] pilot_base;
@@ -164,7 +179,7 @@ module eq_dfe #(
     cur_tag.pilot       = pilot_byte;
     cur_tag.zero_level  = !(cur_is_s1 || cur_is_header || cur_is_payload);
     cur_tag.fold        = cur_is_payload && blk_precode;
-    cur_tag.level_shift = cur_is_payload ? 2'd3 - blk_mode[2:1] : 2'd3;
+    cur_tag.level_shift = cur_is_payload ? payload_shift : 2'd3;
     cur_tag.meas        = cur_locked && cur_is_s2;
     cur_tag.meas_clear  = cur_locked && (cur_block_start || cur_lock_start);
     cur_tag.meas_last   = cur_locked && cur_is_s2 && cur_s2_last;
@@ -257,7 +272,7 @@ module eq_dfe #(
   logic [3:0]        build_pos_addr;
 
   always_comb begin
-    build_start  = swap_q || (blk_mode[2:1] != build_mode);
+    build_start  = swap_q || (2'd3 - payload_shift != build_mode);
     build_slot   = building && !build_start && tag4.fb_class != FB_KNOWN;
     build_levels = 5'd2 << build_mode;
 
@@ -282,7 +297,7 @@ module eq_dfe #(
     end else if (build_start) begin
       building   <= 1'b1;
       build_step <= '0;
-      build_mode <= blk_mode[2:1];
+      build_mode <= 2'd3 - payload_shift;
     end else if (build_slot) begin
       build_step <= build_step + 5'd1;
       if (build_step == build_levels + 5'd1) begin
