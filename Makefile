@@ -9,12 +9,15 @@ FLOW_VARIANT ?= base
 
 CONFIG := signoff/bluetail_eq.toml
 RESULTS := build/flow/results/sky130hd/bluetail_eq/$(FLOW_VARIANT)
+# the routed design after the post-route ECO stage, which sign-off reads
+FINAL_VARIANT ?= $(FLOW_VARIANT)_eco
+FINAL := build/flow/results/sky130hd/bluetail_eq/$(FINAL_VARIANT)
 REPORTS := build/reports
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
         WORK_HOME=$(CURDIR)/build/flow FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) FFE_TAPS=$(FFE_TAPS)
 
 .PHONY: all ci cases model-test bench function cell-list synth floorplan place cts route \
-        finish eco views signoff signoff-run check-cells check-cells-routed check-cells-fails check-floorplan \
+        finish extract eco views signoff signoff-run check-cells check-cells-routed check-cells-fails check-floorplan \
         check-floorplan-fails early clock-report targets targets-fails scan-shift scan-shift-fails reset-sim reset-sim-rtl reset-sim-fails \
         report-placed picture clean
 
@@ -57,40 +60,46 @@ route: cts
 finish: route
 	$(ORFS) finish
 
-# post-route ECO on the routed database, written as a variant of its own; a run
-# that stops on a pin without access records the net, and the next attempt
-# routes it again with the edited ones
-ECO_VARIANT ?= $(FLOW_VARIANT)_eco
-ECO_RESULTS := build/flow/results/sky130hd/bluetail_eq/$(ECO_VARIANT)
+# post-route ECO on the routed database (after make extract), written as a
+# variant of its own with sign-off's extraction of the routed design; a run that stops on a pin without
+# access records the net, and the next attempt routes it again with the edited ones
+EXTRACT := build/signoff/extract
 
-eco: finish
-	rm -f $(ECO_RESULTS)/6_1_fill.odb
+extract: finish
+	signoff run $(CONFIG) --only parasitics -D flow=$(FLOW_VARIANT) -D variant=$(FLOW_VARIANT) --out $(EXTRACT) -j $(SIGNOFF_CORES)
+
+eco:
+	test -s $(EXTRACT)/parasitics/ss_100C_1v60.spef -a -s $(EXTRACT)/parasitics/ff_n40C_1v95.spef
+	rm -f $(FINAL)/6_1_fill.odb
 	for attempt in 1 2 3; do \
-	  $(ORFS) run FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
-	    RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE=$(CURDIR)/$(RESULTS) && break; \
-	  test -s $(ECO_RESULTS)/6_0_eco_unroute.txt || exit 1; \
+	  $(ORFS) run FLOW_VARIANT=$(FINAL_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE=$(CURDIR)/$(RESULTS) \
+	    ECO_SPEF_SLOW=$(CURDIR)/$(EXTRACT)/parasitics/ss_100C_1v60.spef \
+	    ECO_SPEF_FAST=$(CURDIR)/$(EXTRACT)/parasitics/ff_n40C_1v95.spef && break; \
+	  test -s $(FINAL)/6_0_eco_unroute.txt || exit 1; \
 	done
-	test -f $(ECO_RESULTS)/6_1_fill.odb
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	test -f $(FINAL)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=$(FINAL_VARIANT) do-6_report do-gds
+	cp $(FINAL)/6_1_fill.sdc $(FINAL)/6_final.sdc
 
 # hand-off views; each corner's timing model is written in a session of its own,
 # since with both corners loaded the fast model gets the slow clock-to-output
 VIEWS := build/views
 
-views: finish
-	$(ORFS) do-generate_abstract CORNERS=slow
-	$(ORFS) do-generate_abstract CORNERS=fast
+views:
+	test -f $(FINAL)/6_final.odb
+	$(ORFS) FLOW_VARIANT=$(FINAL_VARIANT) do-generate_abstract CORNERS=slow
+	$(ORFS) FLOW_VARIANT=$(FINAL_VARIANT) do-generate_abstract CORNERS=fast
 	mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc $(RESULTS)/6_final.spef $(VIEWS)/
-	cp $(RESULTS)/bluetail_eq.lef $(RESULTS)/bluetail_eq_slow.lib $(RESULTS)/bluetail_eq_fast.lib $(VIEWS)/
+	cp $(FINAL)/6_final.gds $(FINAL)/6_final.v $(FINAL)/6_final.sdc $(FINAL)/6_final.spef $(VIEWS)/
+	cp $(FINAL)/bluetail_eq.lef $(FINAL)/bluetail_eq_slow.lib $(FINAL)/bluetail_eq_fast.lib $(VIEWS)/
 
 # sign-off: the whole flow from this checkout, the command, then the project's own checks
 signoff:
 	bash flow/signoff.sh
 
 signoff-run:
-	signoff run $(CONFIG) --record --out build/signoff/full -j $(SIGNOFF_CORES)
+	signoff run $(CONFIG) --record -D flow=$(FLOW_VARIANT) -D variant=$(FINAL_VARIANT) --out build/signoff/full -j $(SIGNOFF_CORES)
 
 # project checks
 
@@ -103,7 +112,7 @@ check-cells: cell-list
 	done
 
 check-cells-routed: cell-list
-	for design in $(addprefix $(RESULTS)/,$(ROUTED_STAGES)); do \
+	for design in $(addprefix $(RESULTS)/,$(ROUTED_STAGES)) $(FINAL)/6_final.odb $(FINAL)/6_final.v; do \
 	  python3 flow/check_cell_list.py --allowed build/cell_list/allowed.txt $$design || exit 1; \
 	done
 
@@ -124,7 +133,7 @@ early:
 	signoff run $(CONFIG) --early $(RESULTS)/3_place.odb --out build/signoff/early -j $(SIGNOFF_CORES)
 
 # own sign-off checks on the routed design
-CLOCK_ODB ?= $(RESULTS)/6_final.odb
+CLOCK_ODB ?= $(FINAL)/6_final.odb
 
 clock-report: cell-list
 	mkdir -p $(REPORTS)
@@ -134,7 +143,7 @@ clock-report: cell-list
 	done
 
 targets: clock-report
-	FINAL_ODB=$(RESULTS)/6_final.odb FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb \
+	FINAL_ODB=$(FINAL)/6_final.odb FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb \
 	  SIGNOFF_REPORT=build/signoff/full/report.json \
 	  CLOCK_REPORT_SS=$(REPORTS)/clock_ss_100C_1v60.txt CLOCK_REPORT_FF=$(REPORTS)/clock_ff_n40C_1v95.txt \
 	  python3 flow/check_targets.py
@@ -146,7 +155,7 @@ targets-fails:
 	@grep FAIL build/targets_damaged.log
 	@echo "targets-fails: the damaged design failed as expected"
 
-NETLIST ?= $(RESULTS)/6_final.v
+NETLIST ?= $(FINAL)/6_final.v
 
 # gate-level simulations (Icarus, four-state)
 scan-shift:

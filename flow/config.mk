@@ -63,15 +63,25 @@ export MAX_ROUTING_LAYER = met5
 export PLACE_DENSITY = 0.50
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
-export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/tie_padding.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/sram_pins.tcl
 
 # Clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export BLUETAIL_SDC = $(SDC_FILE)
-export PRE_CTS_TCL = $(FLOW_DIR)/tie_padding.tcl
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
+# Leaves of at most 20 registers within 60 um, so that no leaf wire spreads far
+# enough to break the 150 ps clock slew limit, and buffers from the cell list
+# only (it has no clkbuf_1). Gated branches get the same rule.
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 20 \
+  -sink_clustering_max_diameter 60 -repair_clock_nets \
+  -root_buf sky130_fd_sc_hd__clkbuf_16 \
+  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
+# Diode rounds inside detailed routing are capped; what they leave goes to the
+# post-route ECO stage, which repairs with sign-off's parasitics.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2

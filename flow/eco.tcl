@@ -192,13 +192,20 @@ set route_args [concat -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt $route_args
 route_eco $route_args $unroute_file
 
 # Antennas of the rerouted nets
+# Each round is another detailed route, so the stage stops after a few and
+# fails if a violation is left, rather than repeating rounds that gain nothing.
 set antenna_rounds 0
-while { [check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
+set antenna_limit 2
+while { [check_antennas] } {
+  if { $antenna_rounds == $antenna_limit } {
+    check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+    error "ECO: antenna violations remain after $antenna_limit repair rounds"
+  }
   repair_antennas
   route_eco $route_args $unroute_file
   incr antenna_rounds
 }
-check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+puts "ECO antenna rounds: $antenna_rounds"
 if { ![design_is_routed] } {
   error "ECO: the design has unrouted nets"
 }

@@ -11,8 +11,10 @@ rm -f "$LOGS"/*.status
 
 source flow/steps.bash
 
-# flow and views
+# flow, the post-route ECO stage on sign-off's extraction, and views
 step flow make finish NUM_CORES="${NUM_CORES:-6}"
+step extract make extract SIGNOFF_CORES="${SIGNOFF_CORES:-8}"
+step eco make eco NUM_CORES="${NUM_CORES:-6}"
 step views make views NUM_CORES="${NUM_CORES:-6}"
 
 # sign-off command, both modes and every corner

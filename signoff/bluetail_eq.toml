@@ -2,10 +2,16 @@ include = "signoff/bluetail_eq.limits.toml"
 design = "design.json"
 patience = 4
 
+# The layout is the post-route ECO stage's (make eco); its extraction runs on
+# the routed design before it (make extract, variant = flow).
+[vars]
+flow = "base"
+variant = "base_eco"
+
 [files]
-synth = "build/flow/results/sky130hd/bluetail_eq/base/1_2_yosys.v"
-odb = "build/flow/results/sky130hd/bluetail_eq/base/6_final.odb"
-gds = "build/flow/results/sky130hd/bluetail_eq/base/6_final.gds"
+synth = "build/flow/results/sky130hd/bluetail_eq/$flow/1_2_yosys.v"
+odb = "build/flow/results/sky130hd/bluetail_eq/$variant/6_final.odb"
+gds = "build/flow/results/sky130hd/bluetail_eq/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
