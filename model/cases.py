@@ -35,11 +35,21 @@ TAKE_LAST = 40
 
 STAGING_SLOTS = (8, 9)
 
+# The design makes a verdict this many lines after the model judges the last S2 symbol, since the
+# last entries are captured and the run started first (specification, Run timing). reports.hex
+# gives the design's line, against which the bench orders read responses and reports.
+VERDICT_DELAY = 12
+
+# A timed request is queued this many lines ahead of its cycle (TIMED_LEAD in the bench), and
+# the link must be free of other requests from then on.
+TIMED_LEAD = 200
+TIMED_GAP = 14
+
 
 class Case:
     def __init__(self, name, notes, payload_len=SHORT_P, response=MODERATE, gain=0.45,
                  noise=1.5, seed=1, blocks=4.0, lengths=None, slips=None, blank_s1=(),
-                 disturbances=(), inversions=(), write_length=True):
+                 disturbances=(), inversions=(), gaps=(), write_length=True):
         self.name = name
         self.notes = notes
         self.payload_len = payload_len
@@ -52,6 +62,7 @@ class Case:
         self.blank_s1 = tuple(blank_s1)
         self.disturbances = list(disturbances)
         self.inversions = list(inversions)
+        self.gaps = list(gaps)
         self.events = []
         self.host = True
         self.host_mode = 0
@@ -83,6 +94,19 @@ class Case:
     def read(self, t, address):
         self.events.append((t, "R", address, None, None))
         return t, address
+
+    def timed_write(self, t, address, data):
+        """Write that the register file takes in cycle t, so units see it from t + 1."""
+        self.events.append((t, "TW", address, data, t))
+
+    def timed_read(self, t, address):
+        """Read that the register file answers in cycle t, with the state that cycle t - 1 left."""
+        self.events.append((t, "TR", address, None, None))
+        return t, address
+
+    def busy(self, t, length):
+        """The next request taken from line t on cannot be made before line t + length."""
+        self.events.append((t, "BUSY", length, None, None))
 
     def symrst(self, t, length):
         self.events.append((t, "SYMRST", length, None, None))
@@ -166,11 +190,13 @@ def run(case, write_delay=WRITE_DELAY, read_delay=READ_DELAY, ffe_taps=rx.FFE_TA
 
     receiver.report_listener = host_report
     for t, kind, a, b, effect in sorted(case.events, key=lambda e: e[0]):
-        if kind == "W":
+        if kind in ("W", "TW"):
             at = effect if effect is not None else t + write_delay
             actions.setdefault(at, []).append(("W", a, b))
         elif kind == "R":
-            reads.append([t, a, None, t + read_delay, None])
+            reads.append([t, a, None, t + read_delay, None, False])
+        elif kind == "TR":
+            reads.append([t, a, None, t - 1, None, True])
         elif kind == "SYMRST":
             actions.setdefault(t, []).append(("SYMRST", a, None))
             resets.append((t, t + a + 2))
@@ -184,6 +210,10 @@ def run(case, write_delay=WRITE_DELAY, read_delay=READ_DELAY, ffe_taps=rx.FFE_TA
 
     receiver.capture_write = logged_capture_write
 
+    gap_lines = set()
+    for first, count in case.gaps:
+        gap_lines.update(range(first, first + count))
+
     length = case.length
     lines = []
     dec = [0] * (length + 8)
@@ -193,7 +223,7 @@ def run(case, write_delay=WRITE_DELAY, read_delay=READ_DELAY, ffe_taps=rx.FFE_TA
         if t >= LEAD_IN:
             symbol = transmitter.next_symbol()
             sample0, sample1 = channel.pair(t, symbol)
-            valid = 1
+            valid = int(t not in gap_lines)
         else:
             valid = sample0 = sample1 = 0
         lines.append(valid << 16 | (sample0 & 0xFF) << 8 | (sample1 & 0xFF))
@@ -220,6 +250,10 @@ def run(case, write_delay=WRITE_DELAY, read_delay=READ_DELAY, ffe_taps=rx.FFE_TA
 
         for entry in reads:
             first, address = entry[0], entry[1]
+            if entry[5]:
+                if t == entry[3]:
+                    entry[4] = receiver.read(address, t)
+                continue
             if first <= t <= first + READ_STABLE:
                 value = receiver.read(address, t)
                 if entry[2] is None:
@@ -233,7 +267,7 @@ def run(case, write_delay=WRITE_DELAY, read_delay=READ_DELAY, ffe_taps=rx.FFE_TA
         if entry[4] is None:
             raise rx.RaceError("read of %04x at %d not made" % (entry[1], entry[0]))
         for reset_first, reset_end in resets:
-            if entry[0] - 8 <= reset_end and reset_first <= entry[0] + READ_STABLE:
+            if entry[0] - 8 <= reset_end and reset_first <= entry[0] + READ_STABLE and not entry[5]:
                 raise rx.RaceError("read of %04x at %d meets a sym_clk reset" % (entry[1], entry[0]))
 
     check_holdouts(receiver, holdouts)
@@ -249,13 +283,29 @@ def run(case, write_delay=WRITE_DELAY, read_delay=READ_DELAY, ffe_taps=rx.FFE_TA
         "captures": captures,
         "seconds": time.time() - start,
     }
-    result["failures"] = []
+    result["failures"] = timed_spacing(result["events"])
     for check in case.checks:
         try:
             check(result)
         except CaseError as error:
             result["failures"].append(str(error))
     return result
+
+
+def timed_spacing(events):
+    """A timed request needs the link to itself from TIMED_LEAD lines ahead of its cycle, and
+    TIMED_GAP lines after another timed request."""
+    failures = []
+    timed = [e[0] for e in events if e[1] in ("TW", "TR")]
+    plain = [e[0] for e in events if e[1] in ("W", "R")]
+    for t in timed:
+        for other in plain:
+            if t - TIMED_LEAD - 20 <= other <= t + 2:
+                failures.append("request at %d too close to the timed request at %d" % (other, t))
+        for other in timed:
+            if t - TIMED_GAP < other < t:
+                failures.append("timed request at %d too close to the one at %d" % (other, t))
+    return failures
 
 
 def check_holdouts(receiver, holdouts):
@@ -316,15 +366,15 @@ def write_case(case, result):
         handle.write("".join("%06x\n" % word for word in result["dec"]))
     with open(os.path.join(folder, "events.txt"), "w") as handle:
         for t, kind, a, b, _ in result["events"]:
-            if kind == "W":
-                handle.write("%d W %04x %04x\n" % (t, a, b))
-            elif kind == "R":
-                handle.write("%d R %04x %04x\n" % (t, a, result["reads"][(t, a)]))
+            if kind in ("W", "TW"):
+                handle.write("%d %s %04x %04x\n" % (t, kind, a, b))
+            elif kind in ("R", "TR"):
+                handle.write("%d %s %04x %04x\n" % (t, kind, a, result["reads"][(t, a)]))
             else:
                 handle.write("%d %s %d\n" % (t, kind, a))
     with open(os.path.join(folder, "reports.hex"), "w") as handle:
-        for _, word0, word1 in result["reports"]:
-            handle.write("%04x %04x\n" % (word0, word1))
+        for cycle, word0, word1 in result["reports"]:
+            handle.write("%04x %04x %d\n" % (word0, word1, cycle + VERDICT_DELAY))
     with open(os.path.join(folder, "case.txt"), "w") as handle:
         handle.write("length=%d\n" % case.length)
         handle.write("payload_len=%d\n" % case.payload_len)
@@ -398,6 +448,26 @@ def expect_same_set(result, coefficients, slot_keys, text):
 def s2_lines(case, block):
     unit = 160 + case.block_p(block)
     return case.line(block, 2 * unit), case.line(block, 26 * unit + 160)
+
+
+def swap_cycle(case, block):
+    """Cycle of the swap point of a block, in which its pair at position 8 enters the cursor."""
+    return case.line(block, rx.SWAP_POSITION) + 1
+
+
+def expect_log(result, cycle, kind, value):
+    if (cycle, kind, value) not in result["receiver"].log:
+        raise CaseError("no %s %s at %d in the model" % (kind, value, cycle))
+
+
+def verdict_line(case, block):
+    """Line in which the design makes a block's verdict."""
+    return case.line(block, 26 * (160 + case.block_p(block)) + 143) + 1 + VERDICT_DELAY
+
+
+def handover_cycle(case, block):
+    """Cycle in which the hand-over of a one-epoch run on a block's capture starts."""
+    return case.line(block, 26 * (160 + case.block_p(block)) + 151) + 1 + 1 + rx.EPOCH_CYCLES
 
 
 @case

@@ -18,6 +18,16 @@ module bluetail_eq_tb;
   localparam int EVENT_SYMRST = 3;
   localparam int EVENT_SYSRST = 4;
   localparam int EVENT_HOLDOUT = 5;
+  localparam int EVENT_TIMED_WRITE = 6;
+  localparam int EVENT_TIMED_READ = 7;
+  localparam int EVENT_BUSY = 8;
+
+  // A timed request is queued this many lines ahead of the line in which the register file
+  // takes it. Its last word is taken four sym_clk edges before that line ends: two for the
+  // request toggle's synchronizer, one for the request register and one for the access.
+  localparam int TIMED_LEAD = 200;
+  localparam int TIMED_EDGES = 4;
+  localparam real SYS_PHASE = 3.1;
 
   // design ports
   logic        sym_clk;
@@ -100,6 +110,7 @@ module bluetail_eq_tb;
   int event_first [$];
   int event_second [$];
   int event_next;
+  int timed_count;
   int symrst_next;
   int symrst_index [$];
 
@@ -146,13 +157,30 @@ module bluetail_eq_tb;
     forever #(sym_period / 2.0) sym_clk = ~sym_clk;
   end
 
-  // sys_clk edges never meet sym_clk edges at 12.5 ns
+  // sys_clk edges never meet sym_clk edges at 12.5 ns. When a timed request is next on the link,
+  // one high phase is stretched by a multiple of 2.5 ns so that a later edge falls on its take
+  // time, which keeps every edge 3.1 ns plus a multiple of 2.5 ns after a sym_clk falling edge.
+  function automatic real sys_stretch();
+    longint now;
+    longint gap;
+    if (link.align_ps == 0)
+      return 0.0;
+    now = link.now_ps();
+    gap = link.align_ps - now;
+    if (gap < 20000)
+      return 0.0;
+    link.align_ps = 0;
+    return real'(gap % 20000) / 1000.0;
+  endfunction
+
   initial begin
+    real high;
     sys_clk = 0;
-    #3.1;
+    #(SYS_PHASE);
     forever begin
       sys_clk = 1;
-      #10.0;
+      high = 10.0 + sys_stretch();
+      #(high);
       sys_clk = 0;
       #10.0;
     end
@@ -260,8 +288,13 @@ module bluetail_eq_tb;
         kind = name == "W" ? EVENT_WRITE : EVENT_READ;
         if ($sscanf(text, "%d %s %h %h", at, name, first, second) != 4)
           setup_fail({"bad event line: ", text});
-      end else if (name == "SYMRST" || name == "SYSRST" || name == "HOLDOUT") begin
-        kind = name == "SYMRST" ? EVENT_SYMRST : name == "SYSRST" ? EVENT_SYSRST : EVENT_HOLDOUT;
+      end else if (name == "TW" || name == "TR") begin
+        kind = name == "TW" ? EVENT_TIMED_WRITE : EVENT_TIMED_READ;
+        if ($sscanf(text, "%d %s %h %h", at, name, first, second) != 4)
+          setup_fail({"bad event line: ", text});
+      end else if (name == "SYMRST" || name == "SYSRST" || name == "HOLDOUT" || name == "BUSY") begin
+        kind = name == "SYMRST" ? EVENT_SYMRST : name == "SYSRST" ? EVENT_SYSRST
+             : name == "HOLDOUT" ? EVENT_HOLDOUT : EVENT_BUSY;
         if ($sscanf(text, "%d %s %d", at, name, first) != 3)
           setup_fail({"bad event line: ", text});
       end else begin
@@ -283,6 +316,7 @@ module bluetail_eq_tb;
     int file;
     int word0;
     int word1;
+    int verdict;
     string text;
     file = $fopen({case_dir, "/reports.hex"}, "r");
     if (file == 0) begin
@@ -290,8 +324,12 @@ module bluetail_eq_tb;
       return;
     end
     while ($fgets(text, file) != 0) begin
-      if ($sscanf(text, "%h %h", word0, word1) == 2)
+      if ($sscanf(text, "%h %h %d", word0, word1, verdict) == 3) begin
         link.expected_reports.push_back({word0[15:0], word1[15:0]});
+        link.report_lines.push_back(verdict);
+      end else if (text.len() > 1) begin
+        setup_fail({"bad report line: ", text});
+      end
     end
     $fclose(file);
   endtask
@@ -329,12 +367,45 @@ module bluetail_eq_tb;
     history_start = line + FRESH_HISTORY;
   endtask
 
+  // time of the sym_clk edge that ends a stream line
+  function automatic longint line_end_ps(input int at);
+    return longint'((real'(at + t0_edge) - 0.5) * sym_period * 1000.0);
+  endfunction
+
+  function automatic int dispatch_line(input int index);
+    if (event_kind[index] == EVENT_TIMED_WRITE || event_kind[index] == EVENT_TIMED_READ)
+      return event_line[index] - TIMED_LEAD;
+    return event_line[index];
+  endfunction
+
+  // The last word goes at a sys_clk edge 3.1 ns after the sym_clk falling edge that comes
+  // TIMED_EDGES edges before the end of the line.
+  task automatic timed_request(input int index);
+    longint take_ps;
+    int first;
+    int second;
+    first = event_first[index];
+    second = event_second[index];
+    if (sym_period != 12.5)
+      setup_fail("timed requests need the 12.5 ns sym_clk");
+    take_ps = line_end_ps(event_line[index]) - longint'((real'(TIMED_EDGES) - 0.5) * sym_period * 1000.0)
+            + longint'(SYS_PHASE * 1000.0);
+    if (event_kind[index] == EVENT_TIMED_WRITE)
+      link.push_write(first[13:0], second[15:0], event_line[index], take_ps);
+    else
+      link.push_read(first[13:0], second[15:0], event_line[index], take_ps);
+  endtask
+
   task automatic dispatch(input int index);
     int first;
     int second;
     first = event_first[index];
     second = event_second[index];
     case (event_kind[index])
+      EVENT_TIMED_WRITE, EVENT_TIMED_READ:
+        timed_request(index);
+      EVENT_BUSY:
+        link.expect_busy(line_end_ps(event_line[index] + first), event_line[index] + first);
       EVENT_WRITE: begin
         link.push_write(first[13:0], second[15:0], event_line[index]);
         if (first[13:0] == 14'h0004)
@@ -450,6 +521,8 @@ module bluetail_eq_tb;
              link.probes_done, link.probe_worst, link.junk_sent);
     $display("reports: %0d received, %0d expected, %0d wrong", link.reports_got,
              link.expected_reports.size(), link.reports_wrong);
+    $display("link timing: %0d timed requests, %0d busy windows, %0d responses ordered against reports",
+             link.timed_done, link.busy_checked, link.order_checked);
     $display("locks: %0d, latency measured on %0d, first latency %0d, %0d wrong",
              locks, locks_measured, latency_first, latency_bad);
     $display("errors: %0d bench, %0d link, %0d setup", errors, link.errors, setup_errors);
@@ -469,6 +542,14 @@ module bluetail_eq_tb;
     end
     if (link.reports_got != link.expected_reports.size()) begin
       $display("rate report count differs");
+      pass = 0;
+    end
+    if (link.busy_next_ps != 0 || link.busy_until_ps != 0) begin
+      $display("busy window to line %0d not checked to its end", link.busy_next_ps != 0 ? link.busy_next_line : link.busy_line);
+      pass = 0;
+    end
+    if (link.timed_done != timed_count) begin
+      $display("%0d of %0d timed requests taken", link.timed_done, timed_count);
       pass = 0;
     end
     if (case_name == "workload") begin
@@ -529,6 +610,7 @@ module bluetail_eq_tb;
     case_length = -1;
     cut_reads = -1;
     event_next = 0;
+    timed_count = 0;
     symrst_next = 0;
     sym_rise_edge = -100;
     sym_release_line = 0;
@@ -552,6 +634,11 @@ module bluetail_eq_tb;
     load_hex("dec.hex", dec_lines, dec_count);
     load_events();
     load_reports();
+    foreach (event_kind[index])
+      if (event_kind[index] == EVENT_TIMED_WRITE || event_kind[index] == EVENT_TIMED_READ)
+        timed_count++;
+    link.line_period_ps = longint'(sym_period * 1000.0);
+    link.line_t0 = t0_edge;
     if (case_length >= 0 && case_length != rx_count)
       setup_fail($sformatf("case.txt gives length %0d, rx.hex has %0d lines", case_length, rx_count));
     if (rx_count == 0 || dec_count == 0)
@@ -601,7 +688,7 @@ module bluetail_eq_tb;
       end
 
       // other events start after edge T0 + t
-      while (event_next < event_line.size() && event_line[event_next] <= line - 1) begin
+      while (event_next < event_line.size() && dispatch_line(event_next) <= line - 1) begin
         dispatch(event_next);
         event_next++;
       end

@@ -21,6 +21,7 @@ module bluetail_eq_tb_link (
   localparam int PROBE_LIMIT = 400;
   localparam int WAIT_LIMIT = 60000;
   localparam int SHOW = 8;
+  localparam int ORDER_MARGIN = 8;
   localparam logic [15:0] ID_VALUE = 16'h4551;
 
   localparam logic [1:0] REQ_WRITE = 2'd0;
@@ -29,6 +30,7 @@ module bluetail_eq_tb_link (
 
   typedef struct packed {
     logic        early;
+    logic [47:0] take_ps;
     logic [1:0]  kind;
     logic [13:0] address;
     logic [15:0] data;
@@ -48,7 +50,11 @@ module bluetail_eq_tb_link (
   int reports_got;
   int reports_wrong;
   int sys_edges;
+  int timed_done;
+  int busy_checked;
+  int order_checked;
   logic [31:0] expected_reports [$];
+  int report_lines [$];
 
   // master state
   request_t queue [$];
@@ -68,6 +74,7 @@ module bluetail_eq_tb_link (
   logic response_started;
   request_t read_request;
   int read_wait;
+  int read_line;
 
   // collector
   logic response_phase;
@@ -78,6 +85,16 @@ module bluetail_eq_tb_link (
   logic previous_sys_rst_n;
   logic previous_sym_rst_n;
   logic ready_must_drop;
+
+  // busy windows, timed requests and stream lines, the last set up by the top
+  longint busy_next_ps;
+  int busy_next_line;
+  longint busy_until_ps;
+  int busy_line;
+  logic timed_missed;
+  longint align_ps;
+  longint line_period_ps;
+  int line_t0;
 
   // resets
   int sysrst_request;
@@ -107,9 +124,11 @@ module bluetail_eq_tb_link (
   endfunction
 
   // stream requests
-  task automatic push_write(input logic [13:0] address, input logic [15:0] data, input int line);
+  task automatic push_write(input logic [13:0] address, input logic [15:0] data, input int line,
+                            input longint take_ps = 0);
     request_t request;
     request.early = in_reset();
+    request.take_ps = 48'(take_ps);
     request.kind = REQ_WRITE;
     request.address = address;
     request.data = data;
@@ -117,9 +136,11 @@ module bluetail_eq_tb_link (
     queue.push_back(request);
   endtask
 
-  task automatic push_read(input logic [13:0] address, input logic [15:0] data, input int line);
+  task automatic push_read(input logic [13:0] address, input logic [15:0] data, input int line,
+                           input longint take_ps = 0);
     request_t request;
     request.early = in_reset();
+    request.take_ps = 48'(take_ps);
     request.kind = REQ_READ;
     request.address = address;
     request.data = data;
@@ -130,6 +151,31 @@ module bluetail_eq_tb_link (
   task automatic sys_reset(input int cycles);
     sysrst_request = cycles < 1 ? 1 : cycles;
   endtask
+
+  task automatic expect_busy(input longint until_ps, input int line);
+    if (busy_next_ps != 0)
+      fail($sformatf("busy window to line %0d never met a request", busy_next_line));
+    busy_next_ps = until_ps;
+    busy_next_line = line;
+  endtask
+
+  // $realtime is copied to a real first, since Verilator rounds it to whole units inside a longer
+  // expression.
+  function automatic longint now_ps();
+    real now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  // A timed request holds its last word back until the edge at take_ps.
+  function automatic logic last_word();
+    return !junk_pending && (current_data_phase || current.kind != REQ_WRITE);
+  endfunction
+
+  // stream line whose sym_clk cycle holds a given time
+  function automatic int line_at(input longint time_ps);
+    return int'((2 * time_ps + 3 * line_period_ps) / (2 * line_period_ps)) - line_t0;
+  endfunction
 
   function automatic logic idle();
     return !current_active && queue.size() == 0 && !read_open && !probe_armed && !probe_waiting
@@ -186,6 +232,7 @@ module bluetail_eq_tb_link (
     request_t request;
     int position;
     request.early = 0;
+    request.take_ps = 0;
     request.kind = REQ_PROBE;
     request.address = 14'h0000;
     request.data = ID_VALUE;
@@ -215,6 +262,28 @@ module bluetail_eq_tb_link (
       end
     end
     reports_got++;
+  endfunction
+
+  // Reports of verdicts well before a read go ahead of its response. For a timed read, whose
+  // access is made in a known cycle, reports of verdicts well after it must also wait.
+  function automatic void check_order();
+    int earlier;
+    int later;
+    earlier = 0;
+    later = 0;
+    foreach (report_lines[index]) begin
+      if (report_lines[index] <= read_line - ORDER_MARGIN)
+        earlier++;
+      if (report_lines[index] < read_line + ORDER_MARGIN)
+        later++;
+    end
+    if (reports_got < earlier)
+      fail($sformatf("read of %04h at line %0d answered ahead of the report of the verdict at line %0d",
+                     read_request.address, read_line, report_lines[reports_got]));
+    if (read_request.take_ps != 0 && reports_got > later)
+      fail($sformatf("report of the verdict at line %0d sent ahead of the read answered at line %0d",
+                     report_lines[later], read_line));
+    order_checked++;
   endfunction
 
   function automatic void check_response(input logic [15:0] data);
@@ -281,9 +350,19 @@ module bluetail_eq_tb_link (
       junk_pending = stress && current.kind != REQ_PROBE && request_count % 3 == 2;
       junk_word = {lfsr[5] ? 2'b11 : 2'b00, lfsr[13:0]};
       request_count++;
+      timed_missed = 0;
+      align_ps = longint'(current.take_ps);
     end
 
-    if (bubble > 0) begin
+    if (current_active && current.take_ps != 0 && last_word()) begin
+      bubble = 0;
+      cfg_in_valid = now_ps() + longint'(SYS_PERIOD * 500.0) >= longint'(current.take_ps);
+      cfg_in_data = cfg_in_valid ? current_word() : 16'h0000;
+      if (now_ps() + longint'(SYS_PERIOD * 500.0) > longint'(current.take_ps) && !timed_missed) begin
+        timed_missed = 1;
+        fail($sformatf("timed request to %04h for line %0d missed its edge", current.address, current.line));
+      end
+    end else if (bubble > 0) begin
       bubble--;
       cfg_in_valid = 0;
       cfg_in_data = 16'h0000;
@@ -307,8 +386,10 @@ module bluetail_eq_tb_link (
     logic link_in_reset;
     logic reset_between;
     logic response_ends;
+    longint edge_ps;
 
     sys_edges++;
+    edge_ps = now_ps() + longint'(SAMPLE_LEAD * 1000.0);
     in_ready = cfg_in_ready;
     out_valid = cfg_out_valid;
     out_data = cfg_out_data;
@@ -334,12 +415,22 @@ module bluetail_eq_tb_link (
         fail("cfg_in_ready high in the cycle after a request was taken");
       if (in_ready && read_open && !response_ends)
         fail("cfg_in_ready high while a read response is still open");
+      if (busy_until_ps != 0 && edge_ps < busy_until_ps && in_ready)
+        fail($sformatf("cfg_in_ready high at line %0d, while the request waits until line %0d",
+                       line_at(edge_ps), busy_line));
+      if (current_active && current.take_ps != 0 && last_word() && cfg_in_valid && !in_ready)
+        fail($sformatf("timed request to %04h for line %0d not taken at its edge", current.address, current.line));
       if (!sys_rst_n && out_valid)
         fail("cfg_out_valid high during a sys_clk reset");
       if (previous_out_valid && !previous_out_taken && !reset_between
           && (!out_valid || out_data !== previous_out_data))
         fail($sformatf("cfg_out word changed from %04h to %0s%04h before it was taken",
                        previous_out_data, out_valid ? "" : "invalid ", out_data));
+    end
+
+    if (busy_until_ps != 0 && edge_ps >= busy_until_ps) begin
+      busy_until_ps = 0;
+      busy_checked++;
     end
 
     ready_must_drop = 0;
@@ -350,6 +441,16 @@ module bluetail_eq_tb_link (
       end else if (current.kind == REQ_WRITE && !current_data_phase) begin
         current_data_phase = 1;
       end else begin
+        if (current.take_ps != 0) begin
+          if (edge_ps != longint'(current.take_ps))
+            fail($sformatf("timed request to %04h for line %0d taken at the wrong edge", current.address, current.line));
+          timed_done++;
+        end
+        if (busy_next_ps != 0 && current.kind != REQ_PROBE) begin
+          busy_until_ps = busy_next_ps;
+          busy_line = busy_next_line;
+          busy_next_ps = 0;
+        end
         if (current.kind == REQ_WRITE) begin
           writes_sent++;
         end else begin
@@ -357,6 +458,7 @@ module bluetail_eq_tb_link (
           response_started = 0;
           read_request = current;
           read_wait = 0;
+          read_line = current.take_ps != 0 ? current.line : line_at(edge_ps);
         end
         if (current.kind == REQ_PROBE) begin
           probe_waiting = 0;
@@ -397,6 +499,8 @@ module bluetail_eq_tb_link (
               fail($sformatf("read response %04h with no read open", out_data));
             else if (out_data[13:0] !== read_request.address)
               fail($sformatf("read response for %04h, the open read is %04h", out_data[13:0], read_request.address));
+            if (read_open && !response_started)
+              check_order();
             response_started = read_open;
           end
           2'b11: ;
@@ -444,6 +548,18 @@ module bluetail_eq_tb_link (
     reports_got = 0;
     reports_wrong = 0;
     sys_edges = 0;
+    timed_done = 0;
+    busy_checked = 0;
+    order_checked = 0;
+    busy_next_ps = 0;
+    busy_next_line = 0;
+    busy_until_ps = 0;
+    busy_line = 0;
+    timed_missed = 0;
+    align_ps = 0;
+    read_line = 0;
+    line_period_ps = 12500;
+    line_t0 = 0;
     current_active = 0;
     current_data_phase = 0;
     junk_pending = 0;
