@@ -494,8 +494,9 @@ def dfe_isi():
 @case
 def precode():
     current = Case("precode", "DFE taps held from a PRECODE write in block 2, precoding on from "
-                   "block 4, hand-over and fade with rollback during the hold, mode forced to 2",
-                   response=STRONG_POST, gain=0.3, noise=0.6, seed=13, blocks=5.96)
+                   "block 4, hand-over and fade with rollback during the hold, mode forced to 2, "
+                   "a request to turn precoding off replaced one cycle before and one cycle after "
+                   "its swap point", response=STRONG_POST, gain=0.3, noise=0.6, seed=13, blocks=9.96)
     at_start(current, (rx.TRAIN_EPOCHS, 1), (rx.HYSTERESIS, 1), (rx.FADE_THRESH, 9000),
              (rx.CONTROL, 0x0027))
 
@@ -521,8 +522,26 @@ def precode():
     current.read(current.line(5, 4800), rx.SLOT_VALID)
     count_last = current.read(current.line(5, 5100), rx.HANDOVERS)
 
+    # Precoding is to go off at block 6 and 8. An arming write taken a cycle before the swap point
+    # replaces the request, and one taken a cycle after it starts a new hold.
+    edges = []
+    for block, offset in ((6, -1), (8, 1)):
+        current.write(current.line(block - 1, 6000), rx.PRECODE, rx.precode_word(0, block))
+        current.timed_write(swap_cycle(current, block) + offset, rx.PRECODE, rx.precode_word(1, block + 1))
+        status = current.read(current.line(block, 3000), rx.STATUS)
+        armed = current.read(current.line(block, 3300), rx.PRECODE)
+        later = current.read(current.line(block + 1, 3000), rx.STATUS)
+        edges.append((offset, status, armed, later))
+
     def aim(result):
         reads = result["reads"]
+        for offset, status, armed, later in edges:
+            if offset < 0:
+                expect(result, status, 0x2008, 0x2008, "(precoding and hold go on)")
+            else:
+                expect(result, status, 0x2000, 0x2008, "(precoding off, taps held again)")
+            expect(result, armed, 0xC000, 0xC000, "(arming write stands)")
+            expect(result, later, 0x2008, 0x2008, "(precoding on, taps held)")
         expect(result, held, 0x2000, 0x2008, "(taps held, precoding still off)")
         expect(result, precoding, 0x2028, 0x2078, "(held, precoding on, mode 2)")
         expect(result, count_next, reads[count_held] + 1, text="(hand-over during the hold)")
@@ -566,8 +585,8 @@ def fade():
 @case
 def rollback():
     current = Case("rollback", "mode set to 3, set A saved after a good block, set B live, fade "
-                   "rolls back to A, no run on the faded capture, P=1024", payload_len=1024,
-                   noise=1.5, seed=16, blocks=4.96)
+                   "rolls back to A, no run on the faded capture, precoding hold started while the "
+                   "rollback streams, P=1024", payload_len=1024, noise=1.5, seed=16, blocks=4.96)
     at_start(current, (rx.TRAIN_EPOCHS, 1), (rx.FADE_THRESH, 9000), (rx.CONTROL, 0x0037),
              (rx.MODE_THRESH + 3, 7000), (rx.MODE_SET, 0xB001))
     current.host_mode = 3
@@ -577,9 +596,12 @@ def rollback():
     before = current.read(current.line(2, 1600), rx.HANDOVERS)
     first, last = s2_lines(current, 2)
     current.disturbances.append((first, last, 1.0, 9.0))
+    # The hold starts five cycles into the rollback, which keeps the slot chosen at the verdict.
+    # Its reload waits for the rollback's swap and then holds the restored taps.
+    current.timed_write(verdict_line(current, 2) + 5, rx.PRECODE, rx.precode_word(1, 100))
     rollbacks = current.read(current.line(3, 1000), rx.ROLLBACKS)
     current.read(current.line(3, 1300), rx.COEF + 2)
-    current.read(current.line(3, 1600), rx.STATUS)
+    held = current.read(current.line(3, 1600), rx.STATUS)
     after = current.read(current.line(3, 1900), rx.HANDOVERS)
 
     # the restored set stays live for the whole block
@@ -593,6 +615,11 @@ def rollback():
         expect(result, after, result["reads"][before], text="(no hand-over from the faded capture)")
         expect_same_set(result, live, stored, "restored set in block 3")
         expect(result, late, result["reads"][live[2]], text="(restored set still live)")
+        expect(result, held, 0x2000, 0x2000, "(restored taps held)")
+        rollback_at = [cycle for cycle, kind, _ in result["receiver"].log if kind == "rollback"]
+        hold_at = [cycle for cycle, kind, _ in result["receiver"].log if kind == "hold"]
+        if len(rollback_at) != 1 or hold_at != [rollback_at[0] + VERDICT_DELAY + 5]:
+            raise CaseError("hold at %s, rollback at %s" % (hold_at, rollback_at))
 
     current.check(aim)
     return current
@@ -781,8 +808,10 @@ def abandon():
 @case
 def registers():
     current = Case("registers", "register and RAM window access, reset values, a forced mode set "
-                   "two blocks after its report, precoding hold started and ended by writes",
-                   noise=1.5, seed=20, blocks=4.96)
+                   "two blocks after its report, precoding hold started and ended by writes, "
+                   "MODE_SET taken one cycle before, in and one cycle after the swap point, a hold "
+                   "started during a hand-over, a reference write that waits for a run, reads "
+                   "answered next to verdicts", noise=1.5, seed=20, blocks=10.96)
     current.host = False
     thresholds = [(rx.MODE_THRESH + m, rx.RESET_VALUES[rx.MODE_THRESH + m]) for m in range(8)]
     at_start(current, (rx.TRAIN_EPOCHS, 1), *thresholds)
@@ -855,6 +884,82 @@ def registers():
     current.read(current.line(2, 12600), rx.SNAPSHOT_WINDOW + 2 * 16 * STAGING_SLOTS[0])
     current.read(current.line(2, 12900), rx.SNAPSHOT_WINDOW + 2 * 16 * STAGING_SLOTS[0] + 5)
     current.read(current.line(3, 12000), rx.STATUS)
+
+    # The bench's cycle, seen from outside: BLOCK_NUMBER steps at the edge that ends a swap point.
+    before_step = current.timed_read(swap_cycle(current, 3), rx.BLOCK_NUMBER)
+    after_step = current.timed_read(swap_cycle(current, 4) + 1, rx.BLOCK_NUMBER)
+
+    # MODE_SET for block b + 1 taken a cycle before, in and a cycle after the swap point of block
+    # b, against a request pending for block b. Before the swap point it replaces that request. In
+    # its cycle or after it, the swap point applies the old request and the written value stands.
+    edges = []
+    for block, offset, first, second, write_at in ((5, -1, 2, 4, 5000), (7, 0, 2, 6, 9000),
+                                                   (9, 1, 1, 3, 5000)):
+        current.write(current.line(block - 1, write_at), rx.MODE_SET, rx.mode_set_word(first, block))
+        current.timed_write(swap_cycle(current, block) + offset, rx.MODE_SET,
+                            rx.mode_set_word(second, block + 1))
+        standing = current.read(current.line(block, 3000), rx.MODE_SET)
+        during = current.read(current.line(block, 3300), rx.STATUS)
+        following = current.read(current.line(block + 1, 3000), rx.STATUS)
+        edges.append((block, offset, first, second, standing, during, following))
+
+    # A hold started four cycles into the hand-over of block 4's run: 14 cycles on, the reload
+    # still waits. The armed set then gets the held taps, and its swap stores nothing.
+    handover = handover_cycle(current, 4)
+    hold = handover + 4
+    current.timed_write(hold, rx.PRECODE, rx.precode_word(1, 100))
+    reload_waits = current.timed_read(hold + 14, rx.STATUS)
+    reload_done = current.timed_read(hold + 40, rx.STATUS)
+    taps = [rx.FFE_TAPS + i for i in range(8)]
+    held_taps = [current.read(current.line(5, 4000 + 300 * i), rx.COEF + k) for i, k in enumerate(taps)]
+    swapped_taps = [current.read(current.line(6, 3600 + 300 * i), rx.COEF + k) for i, k in enumerate(taps)]
+    slots_before = current.read(current.line(6, 1000), rx.SLOT_VALID)
+    slots_after = current.read(current.line(7, 1000), rx.SLOT_VALID)
+    current.write(current.line(6, 7000), rx.PRECODE, 0)
+
+    # A reference write made during block 5's run waits for the run and its hand-over. It writes
+    # the word that is there, so the training is the same whenever it lands.
+    run_start = current.line(5, 26 * (160 + SHORT_P) + 151) + 2
+    waits_from = run_start + 300
+    current.write(waits_from, rx.REFERENCE_WINDOW + 2 * word + 1, original,
+                  effect=handover_cycle(current, 5) + 40)
+    current.busy(waits_from, handover_cycle(current, 5) - 2 - waits_from)
+    current.read(current.line(6, 1300), rx.REFERENCE_WINDOW + 2 * word + 1)
+
+    # reads answered 12 cycles before, around and 12 cycles after a verdict
+    for block, offset in ((6, -12), (7, -1), (8, 0), (9, 1), (10, 12)):
+        current.timed_read(verdict_line(current, block) + offset, rx.ID)
+
+    def aim(result):
+        reads = result["reads"]
+        log = result["receiver"].log
+        expect(result, before_step, 2, text="(BLOCK_NUMBER in the swap point cycle)")
+        expect(result, after_step, 4, text="(BLOCK_NUMBER a cycle after the swap point)")
+        mode = 5
+        for block, offset, first, second, standing, during, following in edges:
+            expect(result, standing, rx.mode_set_word(second, block + 1), text="(request for the next block)")
+            expect(result, during, (mode if offset < 0 else first) << 4, 0x0070, "(block's mode)")
+            expect(result, following, second << 4, 0x0070, "(next block's mode)")
+            mode = second
+        expect_log(result, handover, "handover", 8)
+        expect(result, reload_waits, 0x0080, 0x2180, "(hand-over streaming, reload waiting)")
+        expect(result, reload_done, 0x2000, 0x2000, "(taps held after the hand-over)")
+        for tap, (was, now) in enumerate(zip(held_taps, swapped_taps)):
+            if reads[was] != reads[now]:
+                raise CaseError("b_%d changed at the swap of the reloaded hand-over" % (tap + 1))
+        expect_log(result, swap_cycle(current, 6), "swap", "handover")
+        good = [value[3] for cycle, kind, value in log if kind == "verdict"
+                and cycle == verdict_line(current, 6) - VERDICT_DELAY]
+        if good != [True]:
+            raise CaseError("block 6 has no good verdict to store the reloaded set at")
+        if reads[slots_before] & 0xFF != reads[slots_after] & 0xFF:
+            raise CaseError("reloaded hand-over set stored")
+        for block in range(6, 11):
+            if not any(kind == "verdict" and cycle == verdict_line(current, block) - VERDICT_DELAY
+                       for cycle, kind, _ in log):
+                raise CaseError("no verdict of block %d at its line" % block)
+
+    current.check(aim)
     return current
 
 
