@@ -666,6 +666,7 @@ def sym_reset():
     resume = reset + 20 + 2
     built = resume + rx.REFERENCE_WORDS
     current.write(reset + 1, rx.REFERENCE_WINDOW + 2 * word, custom, effect=built + 8)
+    current.busy(reset + 1, built - reset - 1)
     current.write(reset + 25, rx.PAYLOAD_LEN, SHORT_P)
     current.read(reset + 135, rx.PAYLOAD_LEN)
     readback = current.read(reset + 650, rx.REFERENCE_WINDOW + 2 * word)
@@ -732,6 +733,7 @@ def sys_reset():
     current.read(read_line, address)
     current.sysrst(reset_line, reset_cycles)
     current.write(reset_line, rx.FREEZE_HI, 0x5A50)
+    current.busy(reset_line, chunk + 143 - reset_line)
     freeze = current.read(reset_line + 400, rx.FREEZE_HI)
     current.read(reset_line + 700, address)
     current.keys["cut_reads"] = 1
@@ -746,12 +748,30 @@ def sys_reset():
 
 @case
 def slip():
-    current = Case("slip", "S1 two symbols early then two late, two blanked S1 with MISS_LIMIT=2, relock",
-                   noise=1.5, seed=17, blocks=5.96, slips={0: -2, 1: 2}, blank_s1=(3, 4))
+    current = Case("slip", "S1 two symbols early then two late, two blanked S1 with MISS_LIMIT=2, relock, "
+                   "rx_valid low for one pair in the payload and for several at the swap point and "
+                   "in the S1 window", noise=1.5, seed=17, blocks=5.96, slips={0: -2, 1: 2},
+                   blank_s1=(3, 4))
     at_start(current, (rx.TRAIN_EPOCHS, 1), (rx.MISS_LIMIT, 2))
+
+    # A pair taken with rx_valid low is zero and does nothing else: block 2 keeps its lock, its
+    # positions and the latency of every decision, which the dec lines compare.
+    current.gaps += [(current.line(2, 5), 5), (current.line(2, 5000), 1), (current.line(2, 140), 6)]
+    misses = current.read(current.line(2, 9000), rx.S1_MISSES)
+    locked = current.read(current.line(2, 9300), rx.STATUS)
     current.read(current.line(4, 9000), rx.S1_MISSES)
     current.read(current.line(4, 9300), rx.STATUS)
     current.read(current.line(5, 9000), rx.STATUS)
+
+    def aim(result):
+        expect(result, misses, 0, text="(no S1 window missed)")
+        expect(result, locked, 1, 1, "(still locked)")
+        matches = [cycle for cycle, kind, _ in result["receiver"].log if kind == "window match"
+                   and current.line(2) < cycle < current.line(2, 200)]
+        if len(matches) != 1:
+            raise CaseError("S1 window of block 2 matched at %s" % matches)
+
+    current.check(aim)
     return current
 
 
