@@ -13,7 +13,7 @@ REPORTS := build/reports
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
         WORK_HOME=$(CURDIR)/build/flow FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) FFE_TAPS=$(FFE_TAPS)
 
-.PHONY: all ci cases model-test bench function cell-list synth floorplan place cts route \
+.PHONY: all ci cases model-test bench bench-open function cell-list synth floorplan place cts route \
         finish eco views signoff signoff-run check-cells check-cells-routed check-cells-fails check-floorplan \
         check-floorplan-fails early clock-report targets targets-fails scan-shift scan-shift-fails reset-sim reset-sim-rtl reset-sim-fails \
         report-placed picture clean
@@ -33,6 +33,20 @@ bench:
 
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(SIGNOFF_CORES)
+
+# Cases that fail on the design as it stands, each a row of signoff/pending. They run as the
+# variant bluetail_eq-open, whose bench has only these cases, because coverage and mutants
+# need every run of the main bench to pass.
+OPEN_CASES := precode_swap
+OPEN := build/bench_open
+
+bench-open:
+	mkdir -p $(OPEN)
+	python3 -c 'import json, sys; design = json.load(open("design.json")); \
+	  design["bench"]["plusargs"] = ["+case=" + name for name in sys.argv[2:]]; \
+	  json.dump(design, open(sys.argv[1], "w"), indent=2)' $(OPEN)/design.json $(OPEN_CASES)
+	sed 's#^design = .*#name = "bluetail_eq-open"\ndesign = "$(OPEN)/design.json"#' $(CONFIG) > $(OPEN)/bluetail_eq.toml
+	signoff run $(OPEN)/bluetail_eq.toml --only design,bench --out build/signoff/bench_open -j $(SIGNOFF_CORES)
 
 # flow stages (ORFS saves a database after each)
 

@@ -983,6 +983,40 @@ def registers():
     return current
 
 
+@case
+def precode_swap():
+    current = Case("precode_swap", "PRECODE arming precoding on taken in the swap point cycle that "
+                   "turns it off: the hold must start again", response=STRONG_POST, gain=0.3,
+                   noise=0.6, seed=22, blocks=5.96)
+    current.host = False
+    at_start(current, (rx.TRAIN_EPOCHS, 1), (rx.FADE_THRESH, 0xFFFF))
+    current.write(current.line(1, 2000), rx.PRECODE, rx.precode_word(1, 2))
+    taps = [rx.FFE_TAPS + i for i in range(8)]
+    first = [current.read(current.line(2, 2000 + 300 * i), rx.COEF + k) for i, k in enumerate(taps)]
+
+    # Precoding goes off at block 3's swap point, and the host arms it on again for block 5 in
+    # that very cycle. The written value stands, and precoding is off after that edge, so the
+    # taps must be held again before precoding resumes.
+    current.write(current.line(2, 5000), rx.PRECODE, rx.precode_word(0, 3))
+    current.timed_write(swap_cycle(current, 3), rx.PRECODE, rx.precode_word(1, 5))
+    status = current.read(current.line(3, 3000), rx.STATUS)
+    armed = current.read(current.line(3, 3300), rx.PRECODE)
+    later = current.read(current.line(5, 3000), rx.STATUS)
+    last = [current.read(current.line(5, 3300 + 300 * i), rx.COEF + k) for i, k in enumerate(taps)]
+
+    def aim(result):
+        reads = result["reads"]
+        expect(result, armed, rx.precode_word(1, 5), text="(written value stands)")
+        expect(result, status, 0x2000, 0x2008, "(precoding off, taps held again)")
+        expect(result, later, 0x2008, 0x2008, "(precoding on, taps held)")
+        for tap, (was, now) in enumerate(zip(first, last)):
+            if reads[was] != reads[now]:
+                raise CaseError("b_%d changed while precoding went off and on" % (tap + 1))
+
+    current.check(aim)
+    return current
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("names", nargs="*")

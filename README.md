@@ -70,10 +70,12 @@ reset simulation of the final netlist, the clock-tree report and the targets
 that the command does not measure (`flow/check_targets.py`). Each of these own
 checks is also run on a damaged copy, where it must fail.
 
-Other targets: `make bench`, `make cases` (regenerates `tests/cases` from the
-model), `make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
-`make check-cells`, `make check-floorplan`, `make report-placed` (setup slack
-by unit and the DFE loop paths), `make clock-report` and `make picture`.
+Other targets: `make bench`, `make bench-open` (the bench cases that still
+fail, each a row of `signoff/pending`), `make cases` (regenerates `tests/cases`
+from the model), `make synth`, `make floorplan`, `make place`, `make cts`,
+`make route`, `make check-cells`, `make check-floorplan`, `make report-placed`
+(setup slack by unit and the DFE loop paths), `make clock-report` and
+`make picture`.
 
 Tools it needs, all used where they are installed: the `signoff` command (the
 project's sign-off, which runs Verilator for the bench), OpenROAD-flow-scripts
