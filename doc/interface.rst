@@ -176,7 +176,13 @@ and, for a read, until both response words have been taken.
      - ``EP``
 
 Packets never interleave. When a read response and a rate report are both
-waiting as the sender goes idle, the read response goes first. A rate report is
+waiting as the sender goes idle, the read response goes first. Otherwise each
+packet leaves once it has crossed to sys_clk and the sender is idle, so a read
+that the register file answers at least eight symbol clocks before a verdict
+is sent ahead of that verdict's report, and one answered eight or more clocks
+after it follows the report. The two crossings take different times, so a read
+answered closer to a verdict can go either side of its report, and the host
+tells the packets apart by bits 15:14 of their first word. A rate report is
 made at every verdict and held in its own register until sent. A verdict that
 finds the previous report still unsent drops the new one and counts it in
 ``REPORTS_LOST``.
@@ -395,6 +401,8 @@ Requests that meet
      - the new report is dropped and counted
    * - rate report and read response both waiting
      - the read response is sent first
+   * - read answered within eight symbol clocks of a verdict
+     - the response and that verdict's report can leave in either order
    * - request while either domain is in reset
      - not accepted, ``cfg_in_ready`` is low
    * - reference RAM write right after a sym_clk reset
