@@ -96,3 +96,7 @@ Records
 * ``signoff-1.rst``: the first full pass from a clean checkout on the frozen
   RTL; setup within 23 ps and hold within 4 ps, function, equivalence, IR,
   grid, routing and LVS pass; the misses are in ``signoff/pending``.
+* ``function-1.rst``: the function checks with link requests on exact
+  cycles. 19 of 20 control mutants are caught and the last is shown
+  equivalent, and the open case ``precode_swap`` is listed in
+  ``signoff/pending``.
