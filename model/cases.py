@@ -35,11 +35,21 @@ TAKE_LAST = 40
 
 STAGING_SLOTS = (8, 9)
 
+# The design makes a verdict this many lines after the model judges the last S2 symbol, since the
+# last entries are captured and the run started first (specification, Run timing). reports.hex
+# gives the design's line, against which the bench orders read responses and reports.
+VERDICT_DELAY = 12
+
+# A timed request is queued this many lines ahead of its cycle (TIMED_LEAD in the bench), and
+# the link must be free of other requests from then on.
+TIMED_LEAD = 200
+TIMED_GAP = 14
+
 
 class Case:
     def __init__(self, name, notes, payload_len=SHORT_P, response=MODERATE, gain=0.45,
                  noise=1.5, seed=1, blocks=4.0, lengths=None, slips=None, blank_s1=(),
-                 disturbances=(), inversions=(), write_length=True):
+                 disturbances=(), inversions=(), gaps=(), write_length=True):
         self.name = name
         self.notes = notes
         self.payload_len = payload_len
@@ -52,6 +62,7 @@ class Case:
         self.blank_s1 = tuple(blank_s1)
         self.disturbances = list(disturbances)
         self.inversions = list(inversions)
+        self.gaps = list(gaps)
         self.events = []
         self.host = True
         self.host_mode = 0
@@ -83,6 +94,19 @@ class Case:
     def read(self, t, address):
         self.events.append((t, "R", address, None, None))
         return t, address
+
+    def timed_write(self, t, address, data):
+        """Write that the register file takes in cycle t, so units see it from t + 1."""
+        self.events.append((t, "TW", address, data, t))
+
+    def timed_read(self, t, address):
+        """Read that the register file answers in cycle t, with the state that cycle t - 1 left."""
+        self.events.append((t, "TR", address, None, None))
+        return t, address
+
+    def busy(self, t, length):
+        """The next request taken from line t on cannot be made before line t + length."""
+        self.events.append((t, "BUSY", length, None, None))
 
     def symrst(self, t, length):
         self.events.append((t, "SYMRST", length, None, None))
@@ -166,11 +190,13 @@ def run(case, write_delay=WRITE_DELAY, read_delay=READ_DELAY, ffe_taps=rx.FFE_TA
 
     receiver.report_listener = host_report
     for t, kind, a, b, effect in sorted(case.events, key=lambda e: e[0]):
-        if kind == "W":
+        if kind in ("W", "TW"):
             at = effect if effect is not None else t + write_delay
             actions.setdefault(at, []).append(("W", a, b))
         elif kind == "R":
-            reads.append([t, a, None, t + read_delay, None])
+            reads.append([t, a, None, t + read_delay, None, False])
+        elif kind == "TR":
+            reads.append([t, a, None, t - 1, None, True])
         elif kind == "SYMRST":
             actions.setdefault(t, []).append(("SYMRST", a, None))
             resets.append((t, t + a + 2))
@@ -184,6 +210,10 @@ def run(case, write_delay=WRITE_DELAY, read_delay=READ_DELAY, ffe_taps=rx.FFE_TA
 
     receiver.capture_write = logged_capture_write
 
+    gap_lines = set()
+    for first, count in case.gaps:
+        gap_lines.update(range(first, first + count))
+
     length = case.length
     lines = []
     dec = [0] * (length + 8)
@@ -193,7 +223,7 @@ def run(case, write_delay=WRITE_DELAY, read_delay=READ_DELAY, ffe_taps=rx.FFE_TA
         if t >= LEAD_IN:
             symbol = transmitter.next_symbol()
             sample0, sample1 = channel.pair(t, symbol)
-            valid = 1
+            valid = int(t not in gap_lines)
         else:
             valid = sample0 = sample1 = 0
         lines.append(valid << 16 | (sample0 & 0xFF) << 8 | (sample1 & 0xFF))
@@ -220,6 +250,10 @@ def run(case, write_delay=WRITE_DELAY, read_delay=READ_DELAY, ffe_taps=rx.FFE_TA
 
         for entry in reads:
             first, address = entry[0], entry[1]
+            if entry[5]:
+                if t == entry[3]:
+                    entry[4] = receiver.read(address, t)
+                continue
             if first <= t <= first + READ_STABLE:
                 value = receiver.read(address, t)
                 if entry[2] is None:
@@ -233,7 +267,7 @@ def run(case, write_delay=WRITE_DELAY, read_delay=READ_DELAY, ffe_taps=rx.FFE_TA
         if entry[4] is None:
             raise rx.RaceError("read of %04x at %d not made" % (entry[1], entry[0]))
         for reset_first, reset_end in resets:
-            if entry[0] - 8 <= reset_end and reset_first <= entry[0] + READ_STABLE:
+            if entry[0] - 8 <= reset_end and reset_first <= entry[0] + READ_STABLE and not entry[5]:
                 raise rx.RaceError("read of %04x at %d meets a sym_clk reset" % (entry[1], entry[0]))
 
     check_holdouts(receiver, holdouts)
@@ -249,13 +283,29 @@ def run(case, write_delay=WRITE_DELAY, read_delay=READ_DELAY, ffe_taps=rx.FFE_TA
         "captures": captures,
         "seconds": time.time() - start,
     }
-    result["failures"] = []
+    result["failures"] = timed_spacing(result["events"])
     for check in case.checks:
         try:
             check(result)
         except CaseError as error:
             result["failures"].append(str(error))
     return result
+
+
+def timed_spacing(events):
+    """A timed request needs the link to itself from TIMED_LEAD lines ahead of its cycle, and
+    TIMED_GAP lines after another timed request."""
+    failures = []
+    timed = [e[0] for e in events if e[1] in ("TW", "TR")]
+    plain = [e[0] for e in events if e[1] in ("W", "R")]
+    for t in timed:
+        for other in plain:
+            if t - TIMED_LEAD - 20 <= other <= t + 2:
+                failures.append("request at %d too close to the timed request at %d" % (other, t))
+        for other in timed:
+            if t - TIMED_GAP < other < t:
+                failures.append("timed request at %d too close to the one at %d" % (other, t))
+    return failures
 
 
 def check_holdouts(receiver, holdouts):
@@ -316,15 +366,15 @@ def write_case(case, result):
         handle.write("".join("%06x\n" % word for word in result["dec"]))
     with open(os.path.join(folder, "events.txt"), "w") as handle:
         for t, kind, a, b, _ in result["events"]:
-            if kind == "W":
-                handle.write("%d W %04x %04x\n" % (t, a, b))
-            elif kind == "R":
-                handle.write("%d R %04x %04x\n" % (t, a, result["reads"][(t, a)]))
+            if kind in ("W", "TW"):
+                handle.write("%d %s %04x %04x\n" % (t, kind, a, b))
+            elif kind in ("R", "TR"):
+                handle.write("%d %s %04x %04x\n" % (t, kind, a, result["reads"][(t, a)]))
             else:
                 handle.write("%d %s %d\n" % (t, kind, a))
     with open(os.path.join(folder, "reports.hex"), "w") as handle:
-        for _, word0, word1 in result["reports"]:
-            handle.write("%04x %04x\n" % (word0, word1))
+        for cycle, word0, word1 in result["reports"]:
+            handle.write("%04x %04x %d\n" % (word0, word1, cycle + VERDICT_DELAY))
     with open(os.path.join(folder, "case.txt"), "w") as handle:
         handle.write("length=%d\n" % case.length)
         handle.write("payload_len=%d\n" % case.payload_len)
@@ -400,6 +450,26 @@ def s2_lines(case, block):
     return case.line(block, 2 * unit), case.line(block, 26 * unit + 160)
 
 
+def swap_cycle(case, block):
+    """Cycle of the swap point of a block, in which its pair at position 8 enters the cursor."""
+    return case.line(block, rx.SWAP_POSITION) + 1
+
+
+def expect_log(result, cycle, kind, value):
+    if (cycle, kind, value) not in result["receiver"].log:
+        raise CaseError("no %s %s at %d in the model" % (kind, value, cycle))
+
+
+def verdict_line(case, block):
+    """Line in which the design makes a block's verdict."""
+    return case.line(block, 26 * (160 + case.block_p(block)) + 143) + 1 + VERDICT_DELAY
+
+
+def handover_cycle(case, block):
+    """Cycle in which the hand-over of a one-epoch run on a block's capture starts."""
+    return case.line(block, 26 * (160 + case.block_p(block)) + 151) + 1 + 1 + rx.EPOCH_CYCLES
+
+
 @case
 def workload():
     current = Case("workload", "reference format P=7904 for three blocks, forced mode 6, always locked",
@@ -424,8 +494,9 @@ def dfe_isi():
 @case
 def precode():
     current = Case("precode", "DFE taps held from a PRECODE write in block 2, precoding on from "
-                   "block 4, hand-over and fade with rollback during the hold, mode forced to 2",
-                   response=STRONG_POST, gain=0.3, noise=0.6, seed=13, blocks=5.96)
+                   "block 4, hand-over and fade with rollback during the hold, mode forced to 2, "
+                   "a request to turn precoding off replaced one cycle before and one cycle after "
+                   "its swap point", response=STRONG_POST, gain=0.3, noise=0.6, seed=13, blocks=9.96)
     at_start(current, (rx.TRAIN_EPOCHS, 1), (rx.HYSTERESIS, 1), (rx.FADE_THRESH, 9000),
              (rx.CONTROL, 0x0027))
 
@@ -451,8 +522,26 @@ def precode():
     current.read(current.line(5, 4800), rx.SLOT_VALID)
     count_last = current.read(current.line(5, 5100), rx.HANDOVERS)
 
+    # Precoding is to go off at block 6 and 8. An arming write taken a cycle before the swap point
+    # replaces the request, and one taken a cycle after it starts a new hold.
+    edges = []
+    for block, offset in ((6, -1), (8, 1)):
+        current.write(current.line(block - 1, 6000), rx.PRECODE, rx.precode_word(0, block))
+        current.timed_write(swap_cycle(current, block) + offset, rx.PRECODE, rx.precode_word(1, block + 1))
+        status = current.read(current.line(block, 3000), rx.STATUS)
+        armed = current.read(current.line(block, 3300), rx.PRECODE)
+        later = current.read(current.line(block + 1, 3000), rx.STATUS)
+        edges.append((offset, status, armed, later))
+
     def aim(result):
         reads = result["reads"]
+        for offset, status, armed, later in edges:
+            if offset < 0:
+                expect(result, status, 0x2008, 0x2008, "(precoding and hold go on)")
+            else:
+                expect(result, status, 0x2000, 0x2008, "(precoding off, taps held again)")
+            expect(result, armed, 0xC000, 0xC000, "(arming write stands)")
+            expect(result, later, 0x2008, 0x2008, "(precoding on, taps held)")
         expect(result, held, 0x2000, 0x2008, "(taps held, precoding still off)")
         expect(result, precoding, 0x2028, 0x2078, "(held, precoding on, mode 2)")
         expect(result, count_next, reads[count_held] + 1, text="(hand-over during the hold)")
@@ -496,8 +585,8 @@ def fade():
 @case
 def rollback():
     current = Case("rollback", "mode set to 3, set A saved after a good block, set B live, fade "
-                   "rolls back to A, no run on the faded capture, P=1024", payload_len=1024,
-                   noise=1.5, seed=16, blocks=4.96)
+                   "rolls back to A, no run on the faded capture, precoding hold started while the "
+                   "rollback streams, P=1024", payload_len=1024, noise=1.5, seed=16, blocks=4.96)
     at_start(current, (rx.TRAIN_EPOCHS, 1), (rx.FADE_THRESH, 9000), (rx.CONTROL, 0x0037),
              (rx.MODE_THRESH + 3, 7000), (rx.MODE_SET, 0xB001))
     current.host_mode = 3
@@ -507,9 +596,12 @@ def rollback():
     before = current.read(current.line(2, 1600), rx.HANDOVERS)
     first, last = s2_lines(current, 2)
     current.disturbances.append((first, last, 1.0, 9.0))
+    # The hold starts five cycles into the rollback, which keeps the slot chosen at the verdict.
+    # Its reload waits for the rollback's swap and then holds the restored taps.
+    current.timed_write(verdict_line(current, 2) + 5, rx.PRECODE, rx.precode_word(1, 100))
     rollbacks = current.read(current.line(3, 1000), rx.ROLLBACKS)
     current.read(current.line(3, 1300), rx.COEF + 2)
-    current.read(current.line(3, 1600), rx.STATUS)
+    held = current.read(current.line(3, 1600), rx.STATUS)
     after = current.read(current.line(3, 1900), rx.HANDOVERS)
 
     # the restored set stays live for the whole block
@@ -523,6 +615,11 @@ def rollback():
         expect(result, after, result["reads"][before], text="(no hand-over from the faded capture)")
         expect_same_set(result, live, stored, "restored set in block 3")
         expect(result, late, result["reads"][live[2]], text="(restored set still live)")
+        expect(result, held, 0x2000, 0x2000, "(restored taps held)")
+        rollback_at = [cycle for cycle, kind, _ in result["receiver"].log if kind == "rollback"]
+        hold_at = [cycle for cycle, kind, _ in result["receiver"].log if kind == "hold"]
+        if len(rollback_at) != 1 or hold_at != [rollback_at[0] + VERDICT_DELAY + 5]:
+            raise CaseError("hold at %s, rollback at %s" % (hold_at, rollback_at))
 
     current.check(aim)
     return current
@@ -569,6 +666,7 @@ def sym_reset():
     resume = reset + 20 + 2
     built = resume + rx.REFERENCE_WORDS
     current.write(reset + 1, rx.REFERENCE_WINDOW + 2 * word, custom, effect=built + 8)
+    current.busy(reset + 1, built - reset - 1)
     current.write(reset + 25, rx.PAYLOAD_LEN, SHORT_P)
     current.read(reset + 135, rx.PAYLOAD_LEN)
     readback = current.read(reset + 650, rx.REFERENCE_WINDOW + 2 * word)
@@ -635,6 +733,7 @@ def sys_reset():
     current.read(read_line, address)
     current.sysrst(reset_line, reset_cycles)
     current.write(reset_line, rx.FREEZE_HI, 0x5A50)
+    current.busy(reset_line, chunk + 143 - reset_line)
     freeze = current.read(reset_line + 400, rx.FREEZE_HI)
     current.read(reset_line + 700, address)
     current.keys["cut_reads"] = 1
@@ -649,12 +748,30 @@ def sys_reset():
 
 @case
 def slip():
-    current = Case("slip", "S1 two symbols early then two late, two blanked S1 with MISS_LIMIT=2, relock",
-                   noise=1.5, seed=17, blocks=5.96, slips={0: -2, 1: 2}, blank_s1=(3, 4))
+    current = Case("slip", "S1 two symbols early then two late, two blanked S1 with MISS_LIMIT=2, relock, "
+                   "rx_valid low for one pair in the payload and for several at the swap point and "
+                   "in the S1 window", noise=1.5, seed=17, blocks=5.96, slips={0: -2, 1: 2},
+                   blank_s1=(3, 4))
     at_start(current, (rx.TRAIN_EPOCHS, 1), (rx.MISS_LIMIT, 2))
+
+    # A pair taken with rx_valid low is zero and does nothing else: block 2 keeps its lock, its
+    # positions and the latency of every decision, which the dec lines compare.
+    current.gaps += [(current.line(2, 5), 5), (current.line(2, 5000), 1), (current.line(2, 140), 6)]
+    misses = current.read(current.line(2, 9000), rx.S1_MISSES)
+    locked = current.read(current.line(2, 9300), rx.STATUS)
     current.read(current.line(4, 9000), rx.S1_MISSES)
     current.read(current.line(4, 9300), rx.STATUS)
     current.read(current.line(5, 9000), rx.STATUS)
+
+    def aim(result):
+        expect(result, misses, 0, text="(no S1 window missed)")
+        expect(result, locked, 1, 1, "(still locked)")
+        matches = [cycle for cycle, kind, _ in result["receiver"].log if kind == "window match"
+                   and current.line(2) < cycle < current.line(2, 200)]
+        if len(matches) != 1:
+            raise CaseError("S1 window of block 2 matched at %s" % matches)
+
+    current.check(aim)
     return current
 
 
@@ -711,8 +828,10 @@ def abandon():
 @case
 def registers():
     current = Case("registers", "register and RAM window access, reset values, a forced mode set "
-                   "two blocks after its report, precoding hold started and ended by writes",
-                   noise=1.5, seed=20, blocks=4.96)
+                   "two blocks after its report, precoding hold started and ended by writes, "
+                   "MODE_SET taken one cycle before, in and one cycle after the swap point, a hold "
+                   "started during a hand-over, a reference write that waits for a run, reads "
+                   "answered next to verdicts", noise=1.5, seed=20, blocks=10.96)
     current.host = False
     thresholds = [(rx.MODE_THRESH + m, rx.RESET_VALUES[rx.MODE_THRESH + m]) for m in range(8)]
     at_start(current, (rx.TRAIN_EPOCHS, 1), *thresholds)
@@ -785,6 +904,116 @@ def registers():
     current.read(current.line(2, 12600), rx.SNAPSHOT_WINDOW + 2 * 16 * STAGING_SLOTS[0])
     current.read(current.line(2, 12900), rx.SNAPSHOT_WINDOW + 2 * 16 * STAGING_SLOTS[0] + 5)
     current.read(current.line(3, 12000), rx.STATUS)
+
+    # The bench's cycle, seen from outside: BLOCK_NUMBER steps at the edge that ends a swap point.
+    before_step = current.timed_read(swap_cycle(current, 3), rx.BLOCK_NUMBER)
+    after_step = current.timed_read(swap_cycle(current, 4) + 1, rx.BLOCK_NUMBER)
+
+    # MODE_SET for block b + 1 taken a cycle before, in and a cycle after the swap point of block
+    # b, against a request pending for block b. Before the swap point it replaces that request. In
+    # its cycle or after it, the swap point applies the old request and the written value stands.
+    edges = []
+    for block, offset, first, second, write_at in ((5, -1, 2, 4, 5000), (7, 0, 2, 6, 9000),
+                                                   (9, 1, 1, 3, 5000)):
+        current.write(current.line(block - 1, write_at), rx.MODE_SET, rx.mode_set_word(first, block))
+        current.timed_write(swap_cycle(current, block) + offset, rx.MODE_SET,
+                            rx.mode_set_word(second, block + 1))
+        standing = current.read(current.line(block, 3000), rx.MODE_SET)
+        during = current.read(current.line(block, 3300), rx.STATUS)
+        following = current.read(current.line(block + 1, 3000), rx.STATUS)
+        edges.append((block, offset, first, second, standing, during, following))
+
+    # A hold started four cycles into the hand-over of block 4's run: 14 cycles on, the reload
+    # still waits. The armed set then gets the held taps, and its swap stores nothing.
+    handover = handover_cycle(current, 4)
+    hold = handover + 4
+    current.timed_write(hold, rx.PRECODE, rx.precode_word(1, 100))
+    reload_waits = current.timed_read(hold + 14, rx.STATUS)
+    reload_done = current.timed_read(hold + 40, rx.STATUS)
+    taps = [rx.FFE_TAPS + i for i in range(8)]
+    held_taps = [current.read(current.line(5, 4000 + 300 * i), rx.COEF + k) for i, k in enumerate(taps)]
+    swapped_taps = [current.read(current.line(6, 3600 + 300 * i), rx.COEF + k) for i, k in enumerate(taps)]
+    slots_before = current.read(current.line(6, 1000), rx.SLOT_VALID)
+    slots_after = current.read(current.line(7, 1000), rx.SLOT_VALID)
+    current.write(current.line(6, 7000), rx.PRECODE, 0)
+
+    # A reference write made during block 5's run waits for the run and its hand-over. It writes
+    # the word that is there, so the training is the same whenever it lands.
+    run_start = current.line(5, 26 * (160 + SHORT_P) + 151) + 2
+    waits_from = run_start + 300
+    current.write(waits_from, rx.REFERENCE_WINDOW + 2 * word + 1, original,
+                  effect=handover_cycle(current, 5) + 40)
+    current.busy(waits_from, handover_cycle(current, 5) - 2 - waits_from)
+    current.read(current.line(6, 1300), rx.REFERENCE_WINDOW + 2 * word + 1)
+
+    # reads answered 12 cycles before, around and 12 cycles after a verdict
+    for block, offset in ((6, -12), (7, -1), (8, 0), (9, 1), (10, 12)):
+        current.timed_read(verdict_line(current, block) + offset, rx.ID)
+
+    def aim(result):
+        reads = result["reads"]
+        log = result["receiver"].log
+        expect(result, before_step, 2, text="(BLOCK_NUMBER in the swap point cycle)")
+        expect(result, after_step, 4, text="(BLOCK_NUMBER a cycle after the swap point)")
+        mode = 5
+        for block, offset, first, second, standing, during, following in edges:
+            expect(result, standing, rx.mode_set_word(second, block + 1), text="(request for the next block)")
+            expect(result, during, (mode if offset < 0 else first) << 4, 0x0070, "(block's mode)")
+            expect(result, following, second << 4, 0x0070, "(next block's mode)")
+            mode = second
+        expect_log(result, handover, "handover", 8)
+        expect(result, reload_waits, 0x0080, 0x2180, "(hand-over streaming, reload waiting)")
+        expect(result, reload_done, 0x2000, 0x2000, "(taps held after the hand-over)")
+        for tap, (was, now) in enumerate(zip(held_taps, swapped_taps)):
+            if reads[was] != reads[now]:
+                raise CaseError("b_%d changed at the swap of the reloaded hand-over" % (tap + 1))
+        expect_log(result, swap_cycle(current, 6), "swap", "handover")
+        good = [value[3] for cycle, kind, value in log if kind == "verdict"
+                and cycle == verdict_line(current, 6) - VERDICT_DELAY]
+        if good != [True]:
+            raise CaseError("block 6 has no good verdict to store the reloaded set at")
+        if reads[slots_before] & 0xFF != reads[slots_after] & 0xFF:
+            raise CaseError("reloaded hand-over set stored")
+        for block in range(6, 11):
+            if not any(kind == "verdict" and cycle == verdict_line(current, block) - VERDICT_DELAY
+                       for cycle, kind, _ in log):
+                raise CaseError("no verdict of block %d at its line" % block)
+
+    current.check(aim)
+    return current
+
+
+@case
+def precode_swap():
+    current = Case("precode_swap", "PRECODE arming precoding on taken in the swap point cycle that "
+                   "turns it off: the hold must start again", response=STRONG_POST, gain=0.3,
+                   noise=0.6, seed=22, blocks=5.96)
+    current.host = False
+    at_start(current, (rx.TRAIN_EPOCHS, 1), (rx.FADE_THRESH, 0xFFFF))
+    current.write(current.line(1, 2000), rx.PRECODE, rx.precode_word(1, 2))
+    taps = [rx.FFE_TAPS + i for i in range(8)]
+    first = [current.read(current.line(2, 2000 + 300 * i), rx.COEF + k) for i, k in enumerate(taps)]
+
+    # Precoding goes off at block 3's swap point, and the host arms it on again for block 5 in
+    # that very cycle. The written value stands, and precoding is off after that edge, so the
+    # taps must be held again before precoding resumes.
+    current.write(current.line(2, 5000), rx.PRECODE, rx.precode_word(0, 3))
+    current.timed_write(swap_cycle(current, 3), rx.PRECODE, rx.precode_word(1, 5))
+    status = current.read(current.line(3, 3000), rx.STATUS)
+    armed = current.read(current.line(3, 3300), rx.PRECODE)
+    later = current.read(current.line(5, 3000), rx.STATUS)
+    last = [current.read(current.line(5, 3300 + 300 * i), rx.COEF + k) for i, k in enumerate(taps)]
+
+    def aim(result):
+        reads = result["reads"]
+        expect(result, armed, rx.precode_word(1, 5), text="(written value stands)")
+        expect(result, status, 0x2000, 0x2008, "(precoding off, taps held again)")
+        expect(result, later, 0x2008, 0x2008, "(precoding on, taps held)")
+        for tap, (was, now) in enumerate(zip(first, last)):
+            if reads[was] != reads[now]:
+                raise CaseError("b_%d changed while precoding went off and on" % (tap + 1))
+
+    current.check(aim)
     return current
 
 
