@@ -832,12 +832,14 @@ module eq_ctrl #(
   // ---------------------------------------------------------------- precoding hold
 
   // The hold starts when a link write arms precoding on while it is off. It ends when a swap point
-  // turns precoding off, or a write leaves it off with nothing armed to turn it on.
+  // turns precoding off, or a write leaves it off with nothing armed to turn it on. A write arming
+  // precoding on in the swap point that turns it off ends the hold and starts a new one, as if the
+  // write came a cycle later.
   assign precode_write = register_write && pending_addr[11:0] == 12'h00B;
   assign precode_on_request = pending_data[15] && pending_data[14];
   assign precoding_next = precode_due ? precode_state : precoding;
-  assign hold_start = precode_write && precode_on_request && !precoding && !hold;
   assign hold_end = hold && ((precode_due && !precode_state) || (precode_write && !precode_on_request && !precoding_next));
+  assign hold_start = precode_write && precode_on_request && !precoding_next && (!hold || hold_end);
 
   // The reload of the live taps waits until no hand-over or rollback owns the shadows.
   assign reload_go = reload_pending && !hold_end && !reload_busy && !ho_grant && !rollback_own && !rollback_start;
