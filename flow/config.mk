@@ -69,11 +69,13 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/sram_pins.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export BLUETAIL_SDC = $(SDC_FILE)
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
-# Leaves of at most 20 registers within 60 um, so that no leaf wire spreads far
-# enough to break the 150 ps clock slew limit, and buffers from the cell list
-# only (it has no clkbuf_1). Gated branches get the same rule.
-export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 20 \
-  -sink_clustering_max_diameter 60 -repair_clock_nets \
+# Buffers from the cell list only (it has no clkbuf_1). Sink clustering is left
+# to the tool's own search over cluster size and diameter: with 20 sinks within
+# 60 um set by hand, the H-tree matched west clusters to east branch points
+# 1 mm away and the free registers spread 1.14 ns at placement parasitics; its
+# own choice (10 sinks within 50 um there) gave 0.63 ns. Gated branches get the
+# same search.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
