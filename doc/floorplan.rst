@@ -261,7 +261,46 @@ the six SRAMs and the four ``sdlclkp_2`` gates (correlator, capture, snapshot
 and trainer), and its tree spans the whole band. ``sys_clk`` only clocks the
 link's sys_clk half in the north-west corner.
 
-The tree itself is built by the flow's clock tree step. Sign-off wants the
+The tree is built in three steps, each a hook of the clock tree stage that
+finds its objects by query.
+
+1. Before the tree (``flow/clock_tree.tcl``), the clock pins of the six SRAMs
+   are taken off the clock net. Left on it, the tree builder gives the macros
+   a tree of their own, and in ``signoff-1`` their clock pins arrived 0.13 to
+   1.13 ns after the registers that launch their inputs.
+2. The tree builder (``CTS_ARGS`` in ``flow/config.mk``) clusters the sinks
+   and builds an H-tree for ``sym_clk``, for ``sys_clk`` and below each clock
+   gate, from ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16`` with a
+   ``clkbuf_16`` root. The list has no ``clkbuf_1``. Cluster size and diameter
+   are the tool's own search, because a setting by hand (20 sinks within 60
+   um) let the H-tree match clusters in the dense west half to branch points
+   in the east, 1 mm away, and doubled the spread (``runs/cts-2.rst``). The
+   gated branches get the same search and are balanced against the free tree
+   with delay buffers on the trunk.
+3. After the tree (``flow/post_cts.tcl``), a ``clkbuf_16`` goes in 15 um
+   inside each clock pin, so that the port drives one short net and the long
+   wire to the root has a strong driver. It cannot go in earlier, because the
+   tree builder skips a net that already has a clock buffer. Each SRAM clock
+   pin then gets a buffer of its own beside the pin, of the same master as the
+   leaf buffer that clocks most of the macro's read registers and driven from
+   the net above that leaf, so that the macro is clocked like a leaf of the
+   register tree next to it.
+
+The SRAM's read path is the one that sets how far its clock may stray. Read
+data follows the falling edge of ``clk0`` and is taken by the read register
+at the next rising edge, so at ss the path has half a period less the
+macro's clock-to-data (0.48 ns at most in its typical view, 0.53 ns with the
+10% derate), the read register's setup (about 0.4 ns) and the 0.33 ns
+uncertainty. That leaves about 4.9 ns, which is how much later the macro's
+clock may arrive than its read register's. The inputs are the tighter side.
+The macro samples ``addr0``, ``din0`` and the controls at the rising edge and
+needs no hold time in its view (-0.056 ns), so a macro clock arriving later
+than its launching registers by more than their clock-to-output and wire,
+about 0.25 ns at ff, less the 50 ps hold uncertainty, must be made up by hold
+buffers. The clock report gives both differences for every macro
+(``flow/clock_report.tcl``), and the run records give them at ss and ff.
+
+Sign-off wants the
 registers on port paths within 2% of the period or 300 ps of the mean clock
 arrival (3% or 500 ps with the SRAMs), and a clock-pin slew of at most 150 ps
 at the typical corner. The port registers of the receive and decision
@@ -415,7 +454,17 @@ corner above it. The link and control sit west of the reference macro with the
 SNR estimator, and the trainer fills the middle under the north macros and the
 north-east corner. The placer splits the DFE. Its coefficient and candidate
 registers sit next to the FFE (x = 600 to 1100 um), and its first-tap table and
-decision end near the east pins (x = 2400 to 2870 um).
+decision end near the east pins (x = 2400 to 2870 um). We read the split on
+the ``signoff-1`` netlist's placement. Every register of the first-tap loop
+(``tap1_val``, ``pos_val``, ``cand_q``, ``fb_sel``, the decision) lies in the
+east, so the loop that must close in one clock is together. The western part
+is the live and shadow coefficients (``b_live``, ``b_shadow``, 96 flops each),
+most of the tap products and the transposed chain of taps 3 to 8, which join
+the FFE sum in stage 5 and so belong beside the FFE. The wire across the band
+falls on the stage-5 sum on its way east and on the coefficient writes from
+the trainer in the middle. A region that
+pulled the DFE east would move that wire onto the FFE's group sums instead,
+so the DFE gets none.
 
 Placement guides were tried on the trial netlist to keep the DFE and SNR east
 of x = 1750 um and the FFE west of x = 1150 um, as large inclusive regions. The

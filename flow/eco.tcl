@@ -131,7 +131,7 @@ foreach inst [$block getInsts] {
 set removed [expr { [dict size $masters_before] + $added - [dict size $masters_after] }]
 puts "ECO cells: $added added, $resized resized, $removed removed"
 
-source $::env(PRE_DETAIL_PLACE_TCL)
+source [file join [file dirname [info script]] tie_padding.tcl]
 log_cmd detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
