@@ -495,8 +495,9 @@ def dfe_isi():
 def precode():
     current = Case("precode", "DFE taps held from a PRECODE write in block 2, precoding on from "
                    "block 4, hand-over and fade with rollback during the hold, mode forced to 2, "
-                   "a request to turn precoding off replaced one cycle before and one cycle after "
-                   "its swap point", response=STRONG_POST, gain=0.3, noise=0.6, seed=13, blocks=9.96)
+                   "a request to turn precoding off replaced one cycle before its swap point, and "
+                   "a new hold armed in and one cycle after it", response=STRONG_POST, gain=0.3,
+                   noise=0.6, seed=13, blocks=11.96)
     at_start(current, (rx.TRAIN_EPOCHS, 1), (rx.HYSTERESIS, 1), (rx.FADE_THRESH, 9000),
              (rx.CONTROL, 0x0027))
 
@@ -522,33 +523,39 @@ def precode():
     current.read(current.line(5, 4800), rx.SLOT_VALID)
     count_last = current.read(current.line(5, 5100), rx.HANDOVERS)
 
-    # Precoding is to go off at block 6 and 8. An arming write taken a cycle before the swap point
-    # replaces the request, and one taken a cycle after it starts a new hold.
+    # Precoding is to go off at blocks 6, 8 and 10. An arming write taken a cycle before the swap
+    # point replaces the request. One taken a cycle after it or in the swap point itself lands
+    # with precoding off, so the hold that the swap point ends must start again.
     edges = []
-    for block, offset in ((6, -1), (8, 1)):
+    for block, offset in ((6, -1), (8, 1), (10, 0)):
         current.write(current.line(block - 1, 6000), rx.PRECODE, rx.precode_word(0, block))
         current.timed_write(swap_cycle(current, block) + offset, rx.PRECODE, rx.precode_word(1, block + 1))
         status = current.read(current.line(block, 3000), rx.STATUS)
         armed = current.read(current.line(block, 3300), rx.PRECODE)
         later = current.read(current.line(block + 1, 3000), rx.STATUS)
-        edges.append((offset, status, armed, later))
+        edges.append((block, offset, status, armed, later))
+
+    # taps once precoding is back on after the swap point's write
+    fourth = [current.read(current.line(11, 3300 + 300 * i), rx.COEF + k) for i, k in enumerate(taps)]
 
     def aim(result):
         reads = result["reads"]
-        for offset, status, armed, later in edges:
+        for block, offset, status, armed, later in edges:
             if offset < 0:
                 expect(result, status, 0x2008, 0x2008, "(precoding and hold go on)")
             else:
                 expect(result, status, 0x2000, 0x2008, "(precoding off, taps held again)")
-            expect(result, armed, 0xC000, 0xC000, "(arming write stands)")
+            expect(result, armed, rx.precode_word(1, block + 1), text="(arming write stands)")
             expect(result, later, 0x2008, 0x2008, "(precoding on, taps held)")
+        expect_log(result, swap_cycle(current, 10), "hold end", None)
+        expect_log(result, swap_cycle(current, 10), "hold", None)
         expect(result, held, 0x2000, 0x2008, "(taps held, precoding still off)")
         expect(result, precoding, 0x2028, 0x2078, "(held, precoding on, mode 2)")
         expect(result, count_next, reads[count_held] + 1, text="(hand-over during the hold)")
         expect(result, count_last, reads[count_held] + 2, text="(none from the faded capture)")
         expect(result, valid, 0x0404, 0x0404, "(slot 2 stored during the hold)")
         expect(result, rollbacks, 1, text="(rollback during the hold)")
-        for name, keys in (("block 4", second), ("block 5", third)):
+        for name, keys in (("block 4", second), ("block 5", third), ("block 11", fourth)):
             for tap, (was, now) in enumerate(zip(first, keys)):
                 if reads[was] != reads[now]:
                     raise CaseError("b_%d is %04x in %s, %04x when the hold started"
@@ -978,40 +985,6 @@ def registers():
             if not any(kind == "verdict" and cycle == verdict_line(current, block) - VERDICT_DELAY
                        for cycle, kind, _ in log):
                 raise CaseError("no verdict of block %d at its line" % block)
-
-    current.check(aim)
-    return current
-
-
-@case
-def precode_swap():
-    current = Case("precode_swap", "PRECODE arming precoding on taken in the swap point cycle that "
-                   "turns it off: the hold must start again", response=STRONG_POST, gain=0.3,
-                   noise=0.6, seed=22, blocks=5.96)
-    current.host = False
-    at_start(current, (rx.TRAIN_EPOCHS, 1), (rx.FADE_THRESH, 0xFFFF))
-    current.write(current.line(1, 2000), rx.PRECODE, rx.precode_word(1, 2))
-    taps = [rx.FFE_TAPS + i for i in range(8)]
-    first = [current.read(current.line(2, 2000 + 300 * i), rx.COEF + k) for i, k in enumerate(taps)]
-
-    # Precoding goes off at block 3's swap point, and the host arms it on again for block 5 in
-    # that very cycle. The written value stands, and precoding is off after that edge, so the
-    # taps must be held again before precoding resumes.
-    current.write(current.line(2, 5000), rx.PRECODE, rx.precode_word(0, 3))
-    current.timed_write(swap_cycle(current, 3), rx.PRECODE, rx.precode_word(1, 5))
-    status = current.read(current.line(3, 3000), rx.STATUS)
-    armed = current.read(current.line(3, 3300), rx.PRECODE)
-    later = current.read(current.line(5, 3000), rx.STATUS)
-    last = [current.read(current.line(5, 3300 + 300 * i), rx.COEF + k) for i, k in enumerate(taps)]
-
-    def aim(result):
-        reads = result["reads"]
-        expect(result, armed, rx.precode_word(1, 5), text="(written value stands)")
-        expect(result, status, 0x2000, 0x2008, "(precoding off, taps held again)")
-        expect(result, later, 0x2008, 0x2008, "(precoding on, taps held)")
-        for tap, (was, now) in enumerate(zip(first, last)):
-            if reads[was] != reads[now]:
-                raise CaseError("b_%d changed while precoding went off and on" % (tap + 1))
 
     current.check(aim)
     return current
