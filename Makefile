@@ -39,17 +39,22 @@ function:
 
 # Cases that fail on the design as it stands, each a row of signoff/pending. They run as the
 # variant bluetail_eq-open, whose bench has only these cases, because coverage and mutants
-# need every run of the main bench to pass.
-OPEN_CASES := precode_swap
+# need every run of the main bench to pass. With the list empty the target only says so,
+# because a bench with no plusargs still runs once, with no case, and fails.
+OPEN_CASES :=
 OPEN := build/bench_open
 
 bench-open:
+ifeq ($(strip $(OPEN_CASES)),)
+	@echo "bench-open: no open case"
+else
 	mkdir -p $(OPEN)
 	python3 -c 'import json, sys; design = json.load(open("design.json")); \
 	  design["bench"]["plusargs"] = ["+case=" + name for name in sys.argv[2:]]; \
 	  json.dump(design, open(sys.argv[1], "w"), indent=2)' $(OPEN)/design.json $(OPEN_CASES)
 	sed 's#^design = .*#name = "bluetail_eq-open"\ndesign = "$(OPEN)/design.json"#' $(CONFIG) > $(OPEN)/bluetail_eq.toml
 	signoff run $(OPEN)/bluetail_eq.toml --only design,bench --out build/signoff/bench_open -j $(SIGNOFF_CORES)
+endif
 
 # flow stages (ORFS saves a database after each)
 
