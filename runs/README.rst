@@ -100,3 +100,7 @@ Records
   cycles. 19 of 20 control mutants are caught and the last is shown
   equivalent, and the open case ``precode_swap`` is listed in
   ``signoff/pending``.
+* ``function-2.rst``: the function checks after the precoding hold fix. The
+  case ``precode`` now checks a write arming precoding in the swap point that
+  turns it off, the open case is gone, and coverage and mutants are as in
+  ``function-1``.
