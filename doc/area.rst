@@ -259,6 +259,13 @@ far above that, and 12 comes nearest, so ``FFE_TAPS`` is 12. A tap costs about
 2,200 cells across the live FFE, the trainer's replica and the coefficient
 store, twice the estimate.
 
+The planned size is therefore 64,611 cells, the trial synthesis at
+``FFE_TAPS`` = 12. The sign-off ceiling is 74,000 cells, twice the 37,000
+estimate, which is the size that the specification's limits carry. It bounds
+the block and is not a second estimate of it. The sign-off's size check
+compares the synthesized netlist with this figure and allows up to 1.5 times
+it.
+
 .. list-table::
    :header-rows: 1
 
@@ -308,11 +315,13 @@ cell area ``C`` and the macro area ``M``, the core area ``A`` follows from::
    * - core, snapped to 534 rows and the site
      - 2,904.9 x 1,452.5 um
 
-The tap area then comes to about 49,000 um2. ``doc/floorplan.rst`` sets the
-die from this core.
+The tap area then comes to about 49,000 um2. The floorplan document (section
+Outline) sized the core again on a later trial netlist and row by row against
+the global router's grid, which gave 535 rows, 2910.42 x 1455.20 um. That is
+the core of the final figures below.
 
-Runs
-----
+Trial runs
+----------
 
 Every figure above comes from the RTL at the time of these runs:
 
@@ -330,3 +339,239 @@ The unit trials on ``eq_dfe`` and ``eq_ffe`` alone ran on earlier RTL with
 scratch scripts and are not repeatable from the repository. Rerun
 ``flow/area_trials.sh`` whenever the RTL changes the size by more than a few
 percent, and correct the outline with it.
+
+Final figures
+-------------
+
+These figures are of the block that ``make signoff`` builds from the frozen RTL
+(commit 265e534). Each names its run, ``signoff-1`` wherever a run record has
+the figure. A row marked "not yet measured" has no figure in any run record,
+and the run that measures it will be named beside it.
+
+Outline and utilization
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+     - run
+   * - die
+     - 2930.66 x 1487.84 um, 4,360,353 um2
+     - ``signoff-1``
+   * - core
+     - 2910.42 x 1455.20 um, 4,235,243 um2
+     - ``signoff-1``
+   * - macros (six SRAMs)
+     - 1,288,344 um2
+     - ``signoff-1``
+   * - taps
+     - 47,536 um2
+     - ``signoff-1``
+   * - utilization at the start (cells, taps and macros after the grid)
+     - 46.4%
+     - ``signoff-1``
+   * - utilization, routed
+     - 49%
+     - ``signoff-1``
+
+The tap area is what the routed design area leaves after the macros and the
+cell area (2,068,126 - 1,288,344 - 732,246 um2, all from ``signoff-1``). It
+equals the area of the 37,992 taps of the placed runs, so the taps did not
+change.
+
+By stage
+~~~~~~~~
+
+Cells and cell area count the standard cells without taps and SRAMs. The
+design area is the flow's own figure, which adds the taps and the six SRAMs,
+and utilization is the design area over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cells
+     - cell area (um2)
+     - design area (um2)
+     - utilization
+     - run
+   * - synthesis
+     - 63,229 (63,235 with the six SRAMs)
+     - not yet measured
+     -
+     -
+     - ``signoff-1``
+   * - floorplan, with taps and scan flops
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - 46.4%
+     - ``signoff-1``
+   * - placement
+     - not yet measured
+     - not yet measured
+     - 2,038,189
+     - 48%
+     - ``signoff-1``
+   * - clock tree and repair
+     - not yet measured
+     - not yet measured
+     - 2,060,396
+     - 49%
+     - ``signoff-1``
+   * - global route and capped repair
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - to be named
+   * - routed, final
+     - not yet measured
+     - 732,246
+     - 2,068,126
+     - 49%
+     - ``signoff-1``
+
+The routed cell area is 22% above the 600,771 um2 of trial synthesis. That
+rise holds the scan flops, the buffers and hold cells of every stage, the
+antenna diodes and the RTL changes since the trial, and the table can only
+split it once the missing rows are measured.
+
+Cells added by each stage
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - buffers
+     - hold cells
+     - clock tree cells
+     - antenna diodes
+     - run
+   * - placement (repair_design and timing-driven repair)
+     - not yet measured
+     -
+     -
+     -
+     - to be named
+   * - clock tree and repair
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     -
+     - to be named
+   * - global route and capped repair
+     - not yet measured
+     - not yet measured
+     -
+     - not yet measured
+     - to be named
+   * - detailed route
+     -
+     -
+     -
+     - not yet measured
+     - to be named
+
+``signoff-1`` records that detailed routing ran six rounds for antennas and
+left one net, but not how many diodes they inserted.
+
+By unit
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - synthesis cells
+     - synthesis area (um2)
+     - placed cells
+     - placed area (um2)
+     - routed cells
+     - routed area (um2)
+   * - ``u_lms``
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - not yet measured
+   * - ``u_dfe``
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - not yet measured
+   * - ``u_ffe``
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - not yet measured
+   * - ``u_ctrl``
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - not yet measured
+   * - ``u_corr``
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - not yet measured
+   * - ``u_snr``
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - not yet measured
+   * - ``u_link``
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - not yet measured
+   * - SRAM wrappers (6)
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - not yet measured
+   * - reset synchronizers (3) and top
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - not yet measured
+   * - added by the flow (tree, repair, hold, diodes)
+     -
+     -
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - not yet measured
+   * - total
+     - 63,229
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - 732,246
+
+The flat netlist keeps the unit in the names of its registers only, and gates
+get numbered names, so a split by unit can't be read from it. At synthesis the
+hierarchical run of ``flow/synth_units.tcl`` gives one, 4 to 9% above the flat
+netlist as in the trial. For placement and routing no script splits the cells
+by unit yet.

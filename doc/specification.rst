@@ -644,8 +644,9 @@ Sizing
 replica and the coefficient store. It never changes throughput or latency. The
 plan estimated 37,000 cells at 16 taps, but trial synthesis on the restricted
 list gives 64,611 cells at 12 taps, 71,729 at 16 and 82,348 at 20
-(``doc/area.rst``), about 2,700 cells a tap. We therefore set ``FFE_TAPS`` to
-12, the setting nearest the estimate, and correct the planned size to 74,000
-cells, the figure that the sign-off limits carry. The multipliers, the 17
-slicer candidates and the trainer's double accumulators make up most of the
-difference from the plan.
+(``doc/area.rst``), about 2,200 cells a tap. We therefore set ``FFE_TAPS`` to
+12, the setting nearest the estimate, and the planned size is the 64,611 cells
+of trial synthesis at 12 taps. The sign-off ceiling is 74,000 cells, twice the
+estimate, which is the figure that the sign-off limits carry. The
+multipliers, the 17 slicer candidates and the trainer's double accumulators
+make up most of the difference from the plan.

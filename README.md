@@ -37,7 +37,7 @@ commit.
 | throughput | one symbol per clock | 1000 decisions per 1000 cycles (`bench_symbols_per_kcycle`), which the mode table turns into 265.0 Mb/s of payload in mode 7 | `signoff-1`, 265e534 |
 | modes | func and 20 MHz shift, full scan, clock gating | both modes timed; 8 chains (7 of 773 to 775 sym_clk flops, 66 sys_clk flops) shift through in the gate-level scan simulation; 4 clock gates | `signoff-1`, 265e534 |
 | cell list | zero off-list instances at every stage | zero at every stage from synthesis to the routed database | `signoff-1`, 265e534 |
-| size | about 37,000 cells (estimate), `FFE_TAPS` 12 to 20 | 63,235 cells synthesized at `FFE_TAPS` = 12; planned size corrected to 74,000 (`doc/area.rst`); `size` passes | `signoff-1`, 265e534 |
+| size | about 37,000 cells (estimate), `FFE_TAPS` 12 to 20 | 63,235 cells synthesized at `FFE_TAPS` = 12, the six SRAMs included; planned size 64,611 cells from trial synthesis, sign-off ceiling 74,000 (twice the estimate); `size` passes | `signoff-1`, 265e534 |
 | outline | 2:1, long axis west to east, 46% starting utilization | core 2910.42 x 1455.20 um, 46.3% at start, 49% routed | `signoff-1`, 265e534 |
 | layers | met1 to met5 | met1 to met5 | `signoff-1`, 265e534 |
 | IR drop | within 3% per rail, each SRAM at 5 mW | 0.19% VDD, 0.18% VSS at the workload's 80.1 mW (tt), fed only at the edge pins on met5; estimates, since the SRAM views are typical only | `signoff-1`, 265e534 |
