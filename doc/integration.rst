@@ -1,0 +1,454 @@
+Bluetail-EQ integration
+=======================
+
+``bluetail_eq`` goes into the chip as one hard block of 2930.66 x 1487.84 um.
+Samples come in on the west edge and decisions leave on the east edge, both
+on ``sym_clk``, while the packet link, ``sys_clk``, the test controls and the
+scan ports sit on the north edge. The south edge has no pins. The supplies
+enter on met5 at the west and east edges only. Inside, six SRAMs stand in two
+rows along the north and south edges, and the logic fills the band between
+them (floorplan document, sections Outline and Macros).
+
+The figures below come from the run named beside each. ``signoff-1`` is the
+first full pass through ``make signoff`` on the frozen RTL (commit 265e534).
+Pin and supply positions are those that ``flow/floorplan.tcl`` and
+``flow/power_pins.tcl`` place, read from a floorplan rebuilt from this
+commit. The flow up to placement is unchanged since ``signoff-1``, whose
+targets check found every port on its planned edge and layer.
+
+Outline
+-------
+
+The die runs from (0, 0) to (2930.66, 1487.84) um, with the origin at its lower
+left corner in the LEF, the GDS and every position below. The core lies
+10.12 um inside the west and east edges and 16.32 um inside the south and
+north edges, from (10.12, 16.32) to (2920.54, 1471.52). The margins are not
+empty, since the tie-offs of the SRAMs' port 1 pins are routed in them.
+
+The block routes on met1 to met5, and met5 is the top layer of the kit. The
+LEF abstract is written with every used layer blocked over the whole outline
+(``write_abstract_lef -bloat_occupied_layers``), so the block leaves no
+routing over it to the chip. Chip signals and chip supply straps must go
+around it. The positions below assume the block placed in R0. A mirrored
+placement moves the pins with it.
+
+Signal pins
+-----------
+
+Signal pins sit on the die edge at a pitch of 10 um in bus order. The pin
+placer snaps each pin to a routing track, so neighbours end up 9.5 to 10.2 um
+apart. Pins on the west and east edges are 0.9 x 0.3 um on met3, and pins on
+the north edge 0.14 x 0.9 um on met2. The table gives the pins in order from
+the first to the last, with the centres of the first and the last.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - edge, layer
+     - pins, in order
+     - centres (um)
+   * - receive
+     - west, met3
+     - ``sym_rst_n``, ``sym_clk``, ``rx_valid``, ``rx_sample0[0]`` to
+       ``rx_sample0[7]``, ``rx_sample1[0]`` to ``rx_sample1[7]``
+     - y = 668.78 (``sym_rst_n``) to 848.98, south to north
+   * - decisions
+     - east, met3
+     - ``dec_valid``, ``dec_soft[0]`` to ``dec_soft[7]``, ``dec_level[0]`` to
+       ``dec_level[3]``, ``dec_flags[0]`` to ``dec_flags[5]``
+     - y = 668.78 (``dec_valid``) to 848.98, south to north
+   * - scan chains 0 to 2, system clock, test controls, packet link, scan
+       chain 7
+     - north, met2, west of the reference SRAM
+     - ``scan_in[0]``, ``scan_out[0]``, ``scan_in[1]``, ``scan_out[1]``,
+       ``scan_in[2]``, ``scan_out[2]``, ``sys_clk``, ``sys_rst_n``,
+       ``test_mode``, ``scan_en``, ``cfg_in_valid``, ``cfg_in_ready``,
+       ``cfg_in_data[0]`` to ``cfg_in_data[15]``, ``cfg_out_valid``,
+       ``cfg_out_ready``, ``cfg_out_data[0]`` to ``cfg_out_data[15]``,
+       ``scan_in[7]``, ``scan_out[7]``
+     - x = 197.11 (``scan_in[0]``) to 667.23, west to east
+   * - scan chains 3 to 6
+     - north, met2, east of the snapshot SRAM
+     - ``scan_in[3]``, ``scan_out[3]`` to ``scan_in[6]``, ``scan_out[6]``
+     - x = 2463.99 (``scan_in[3]``) to 2533.91, west to east
+
+The two receive and decision rows face each other at the same heights, both
+centred on the logic band (y = 758.88 um). The clock and reset pins are
+``sym_clk`` at (0.45, 678.98), ``sym_rst_n`` at (0.45, 668.78), ``sys_clk`` at
+(257.37, 1487.39) and ``sys_rst_n`` at (267.03, 1487.39). The north pins lie
+where no SRAM is below, so every north pin reaches the logic without crossing
+a macro.
+
+The constraints assume a ``sky130_fd_sc_hd__buf_2`` driving every input and
+30 fF on every output. A chip that drives an input more weakly or loads an
+output more heavily must time that itself.
+
+Supplies
+--------
+
+The block has one supply, VDD and VSS at 1.8 V. The SRAMs' ``vccd1`` and
+``vssd1`` are joined to them inside the block. The grid's met5 straps, 6.4 um
+wide at a pitch of 40.8 um for a VDD and VSS pair, run from the west to the
+east die edge, and their two ends are the block's only supply pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - pins
+     - layer, size
+     - centres (um)
+   * - VSS
+     - 72, the two ends of 36 straps
+     - met5, 1.6 um deep from the edge, 6.4 um high
+     - y = 24.48 to 1452.48 every 40.8, on x = 0 and x = 2930.66
+   * - VDD
+     - 70, the two ends of 35 straps
+     - met5, 1.6 um deep from the edge, 6.4 um high
+     - y = 44.88 to 1432.08 every 40.8, on x = 0 and x = 2930.66
+
+The chip joins every one of the 142 pins, for example by carrying each strap
+on beyond the edge into its own grid or into a vertical ring beside the
+block. The block's drop figures assume all of them fed, from both edges.
+
+Static drop
+~~~~~~~~~~~
+
+The specification allows a static drop of 3% of the supply on each net, from
+the chip's supply to any cell. Drops add along that path, so the block's own
+drop comes out of the chip's share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - block's own drop
+     - left to the chip, up to the block's pins
+     - run
+   * - VDD
+     - 0.19%
+     - 2.81% (50.6 mV)
+     - ``signoff-1``
+   * - VSS
+     - 0.18%
+     - 2.82% (50.8 mV)
+     - ``signoff-1``
+
+The block's figures are the sign-off's static analysis at the workload's
+80.1 mW (tt_025C_1v80, about 44.5 mA), with each SRAM taken at 5 mW and the
+supplies fed only at the edge pins. They are estimates, since the SRAM views
+are typical only (see SRAM views). The workload is one bench case. At a
+higher activity the block draws more, and its own drop grows with it.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - func
+     - shift
+     - clocks
+   * - ``sym_clk``
+     - west, met3
+     - 12.5 ns (80 MHz)
+     - 50 ns (20 MHz)
+     - the datapath, trainer, registers, the six SRAMs and the four clock gates
+   * - ``sys_clk``
+     - north, met2
+     - 20 ns (50 MHz)
+     - 50 ns (20 MHz)
+     - the sys_clk half of the packet link only (66 flops, ``signoff-1``)
+
+The two clocks are asynchronous. Their only crossing is inside the packet
+link, where each request, acknowledge and report toggle passes two
+synchronizer flops and the held words are bounded by ``set_max_delay
+12.5``. The chip needs no phase relation between them and should time them
+as asynchronous groups. The constraints assume a setup uncertainty of 0.33
+ns and a hold uncertainty of 0.05 ns on both clocks, 5% derates on cells and
+nets, and setup at ss_100C_1v60 with hold at ss_100C_1v60 and
+ff_n40C_1v95.
+
+The ``sym_clk`` pin drives a net from the west edge to the root of the tree
+near the middle of the band. In ``signoff-1`` that net loaded the assumed
+``buf_2`` with 216.6 fF against its limit of 198.7 fF, and the root buffer's
+input saw 1.64 ns of slew. A buffer at the port is to cure this, and the miss
+stands on the pending list until then. Meanwhile the chip should drive
+``sym_clk`` from a strong clock buffer close to the pin.
+
+Insertion delay and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree of ``signoff-1`` is not the final one. Its SRAM clock pins hang on a
+tree of their own, 0.13 to 1.13 ns after the registers that launch their
+inputs at ss, and a leaf of the snapshot RAM's read register is too long.
+Both are to change, and so the insertion delay and skew of each clock are not
+yet measured on the final tree. ``make clock-report`` writes them for each
+corner (``build/reports/clock_CORNER.txt``), and the table waits for the run
+on the final tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - insertion delay, min to max (ns)
+     - mean arrival (ns)
+     - skew (ns)
+     - run
+   * - ``sym_clk``
+     - ss_100C_1v60
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - to be named
+   * - ``sym_clk``
+     - ff_n40C_1v95
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - to be named
+   * - ``sys_clk``
+     - ss_100C_1v60
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - to be named
+   * - ``sys_clk``
+     - ff_n40C_1v95
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - to be named
+
+What ``signoff-1`` did measure is the spread of the port registers around the
+mean arrival, which the port budgets below depend on. They lay within 0.443 ns
+of their clock's mean arrival at ss and within 0.191 ns at ff, against the
+0.5 ns (``sym_clk``) and 0.6 ns (``sys_clk``) that the sign-off allows a block
+with macros.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every port delay counts from the mean arrival of the clock edge at the
+block's own registers, not from the clock pin. The chip therefore sees the
+block's registers clocked one mean insertion delay after its clock reaches
+the ``sym_clk`` or ``sys_clk`` pin, and its budget starts there. The Liberty
+views carry this, because their arcs include the tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - outside (max)
+     - outside (min)
+     - left inside
+   * - ``rx_valid``, ``rx_sample0``, ``rx_sample1`` in
+     - ``sym_clk``
+     - 5.0 ns
+     - 0.0 ns
+     - 7.2 ns to the west port register
+   * - ``dec_*`` out
+     - ``sym_clk``
+     - 4.4 ns
+     - 0.0 ns
+     - 7.8 ns from the east port register
+   * - ``cfg_in_valid``, ``cfg_in_data``, ``cfg_out_ready`` in
+     - ``sys_clk``
+     - 10.0 ns
+     - 0.0 ns
+     - 9.7 ns
+   * - ``cfg_in_ready``, ``cfg_out_valid``, ``cfg_out_data`` out
+     - ``sys_clk``
+     - 10.0 ns
+     - 0.0 ns
+     - 9.7 ns
+   * - ``scan_in``, ``scan_out`` 0 to 6, 7
+     - ``sym_clk``, ``sys_clk``
+     - 20 ns in shift, 40% of the period in func
+     - 0.0 ns
+     - the rest of the period
+
+The time left inside is the period less the outside delay and the 0.33 ns
+setup uncertainty. For example, if the chip's ``sym_clk`` reaches the block's
+pin at time 0 and the block's mean insertion delay is ``D``, a sample must be
+at the west pins by ``D + 5.0`` ns and must not change before ``D``, and a
+decision is valid at the east pins from ``D + 7.8`` ns at the latest until the
+next edge reaches the block's registers at ``D + 12.5`` ns. The chip's own
+launch and capture registers on these paths should be clocked near ``D`` to
+make use of the budgets.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through a
+two-flop synchronizer (``eq_reset_sync``) in each domain that uses them. The
+chip may therefore assert and release them at any time. A synchronizer's
+output rises after the second rising edge of its clock that follows the pin's
+rise, so the registers first load new values at the third edge. Each reset
+pin is bounded by ``set_max_delay 12.5`` to its synchronizers (in test mode
+to every register) and has no hold or removal check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - pin
+     - resets
+     - keeps
+   * - ``sym_rst_n``
+     - west, met3
+     - the whole ``sym_clk`` domain to its power-up state: register file,
+       block timing, trainer, snapshot valid bits and the link's ``sym_clk``
+       half, and with the other reset the link's ``sys_clk`` half
+     - the RAM contents, except that the reference builder refills the
+       reference RAM, which takes 416 clocks
+   * - ``sys_rst_n``
+     - north, met2
+     - the link's ``sys_clk`` half, and with the other reset its ``sym_clk``
+       half
+     - the datapath, which runs on
+
+``cfg_in_ready`` stays low while either domain is in reset, and ``dec_valid``
+while ``sym_clk`` is in reset and until the first S1 is found. A reference
+RAM write right after a ``sym_clk`` reset waits for the builder, so
+``cfg_in_ready`` can stay low for about 420 clocks. How requests meet a reset
+of either side is in the interface document (section Requests that meet).
+
+Test mode
+---------
+
+In functional use the chip holds ``scan_en`` and ``test_mode`` low. For scan
+both go high, and both clocks run at 20 MHz (50 ns). ``test_mode`` bypasses
+the reset synchronizers, so the reset pins reach every flop directly, and
+holds the SRAMs deselected. ``scan_en`` opens the four clock gates and
+switches every flop to its scan input. Both reset pins must be held high
+while the chains shift.
+
+Every flop is a mux-scan flop on one of eight chains. The ``sym_clk`` flops
+are cut into seven strips of equal count from west to east (chains 0 to 6),
+and the ``sys_clk`` flops form chain 7. No chain mixes clocks or edges, so no
+lockup latch is needed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops (``signoff-1``)
+     - ``scan_in`` centre, x (um)
+     - ``scan_out`` centre, x (um)
+   * - 0
+     - ``sym_clk``
+     - 773 to 775
+     - 197.11
+     - 207.23
+   * - 1
+     - ``sym_clk``
+     - 773 to 775
+     - 217.35
+     - 227.01
+   * - 2
+     - ``sym_clk``
+     - 773 to 775
+     - 237.13
+     - 247.25
+   * - 3
+     - ``sym_clk``
+     - 773 to 775
+     - 2463.99
+     - 2474.11
+   * - 4
+     - ``sym_clk``
+     - 773 to 775
+     - 2483.77
+     - 2493.89
+   * - 5
+     - ``sym_clk``
+     - 773 to 775
+     - 2504.01
+     - 2514.13
+   * - 6
+     - ``sym_clk``
+     - 773 to 775
+     - 2523.79
+     - 2533.91
+   * - 7
+     - ``sys_clk``
+     - 66
+     - 657.11
+     - 667.23
+
+``signoff-1`` recorded the range of chains 0 to 6 and not each length.
+``flow/scan_shift.py`` prints each chain's length and polarity when it runs
+on a netlist. A full load of the longest chain takes 775 shift cycles, about
+39 us at 20 MHz.
+
+The constraints time two modes, ``func`` and ``shift``. A capture cycle, with
+``scan_en`` low and ``test_mode`` high, is not a timed mode, and neither is the
+switch of ``scan_en`` between shift and capture. In ``signoff-1`` both modes
+were timed and the scan shift passed through all eight chains in the
+gate-level simulation of the final netlist.
+
+SRAM views
+----------
+
+The kit gives the three SRAMs a Liberty view at TT_1p8V_25C only. The block is
+timed at ss_100C_1v60 and ff_n40C_1v95 with that view and a derate of 10%
+(late 1.10, early 0.90) on the SRAMs. Left unchecked at ss and ff are the
+SRAMs' own access time, setup and hold at their pins, and their power, which
+the analysis takes as 5 mW each. The flow also drops the views' 0.04 ns
+transition limit on the address and mask pins, which no driver meets, and
+holds those pins to the constraints' 0.5 ns, and it gives each SRAM input an
+assumed gate area of 0.06 um2 for antenna repair, since the kit's LEFs have
+none. DRC and LVS see the SRAMs as the kit's black boxes.
+
+The slack of paths into and out of the SRAMs is therefore no better than
+these assumptions. The closest is hold at the snapshot RAM's ``din0[0]``,
+which missed by 3.5 ps at ff in ``signoff-1``.
+
+Hand-off views
+--------------
+
+``make views`` writes the views to ``build/views``. It runs ``make finish``
+first, so from a clean checkout it builds the whole flow, and on a finished
+build it only writes the views again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``6_final.gds``
+     - layout, with the SRAMs' GDS merged in
+   * - ``bluetail_eq.lef``
+     - abstract: outline, pins, and every used layer blocked
+   * - ``bluetail_eq_slow.lib``
+     - timing model at ss_100C_1v60
+   * - ``bluetail_eq_fast.lib``
+     - timing model at ff_n40C_1v95
+   * - ``6_final.v``
+     - final netlist, with the scan chains
+   * - ``6_final.sdc``
+     - the constraints as the flow ends
+   * - ``6_final.spef``
+     - parasitics of the flow's own extraction
+
+Each timing model is written in an OpenROAD session with its corner alone,
+because with both corners loaded the fast model gets the slow clock-to-output.
+There is no typical-corner model. The models are written from the final SDC,
+which sets a ``buf_2`` as the driver of every input, the clock pins included,
+and the timing model counts that driver into its arcs. A chip that drives
+``sym_clk`` harder will see the block slightly faster than the models say. We
+have not measured by how much.
+
+The views are build products and are not committed, so the sign-off has no
+committed view to compare with a rebuilt one. ``signoff-1`` wrote its views in
+226 s, and they carry that run's open items (setup -0.023 ns on 5 trainer
+endpoints, hold -0.003 ns at one SRAM input, the slew, capacitance, clock-slew
+and antenna misses). Views for the chip should come from the first run that
+passes the sign-off.
