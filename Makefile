@@ -125,6 +125,7 @@ early:
 
 # own sign-off checks on the routed design
 CLOCK_ODB ?= $(RESULTS)/6_final.odb
+SIGNOFF_REPORT ?= build/signoff/full/report.json
 
 clock-report: cell-list
 	mkdir -p $(REPORTS)
@@ -135,7 +136,7 @@ clock-report: cell-list
 
 targets: clock-report
 	FINAL_ODB=$(RESULTS)/6_final.odb FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb \
-	  SIGNOFF_REPORT=build/signoff/full/report.json \
+	  SIGNOFF_REPORT=$(SIGNOFF_REPORT) \
 	  CLOCK_REPORT_SS=$(REPORTS)/clock_ss_100C_1v60.txt CLOCK_REPORT_FF=$(REPORTS)/clock_ff_n40C_1v95.txt \
 	  python3 flow/check_targets.py
 

@@ -87,3 +87,92 @@ scheme = "qualified"
 from = ["u_link.req_write", "u_link.req_addr", "u_link.req_data"]
 to = ["u_ctrl.pending_write", "u_ctrl.pending_addr", "u_ctrl.pending_data"]
 reason = "held request words, stable until the request is acknowledged; the register file takes them on req_valid, which follows the synchronized request toggle"
+
+# Faults of the project's own checks
+# Each is planted in the copy's build (or its RTL) and the check is then run as make signoff
+# or CI runs it. The planting scripts are in tests/cases/faults.
+
+[[fault]]
+name = "cell-list-synthesis"
+build = "python3 tests/cases/faults/damage_netlist.py build/flow/results/sky130hd/bluetail_eq/base/1_2_yosys.v off-list"
+command = "make check-cells"
+says = "off-list sky130_fd_sc_hd__nand4_2"
+needs = ["build/flow/results/sky130hd/bluetail_eq/base/1_2_yosys.v",
+         "build/flow/results/sky130hd/bluetail_eq/base/2_floorplan.odb",
+         "build/flow/results/sky130hd/bluetail_eq/base/3_place.odb",
+         "build/cell_list/*", "build/cell_list/lib/*", "build/flow/sram_views/*"]
+
+[[fault]]
+name = "cell-list-final"
+build = "python3 tests/cases/faults/damage_netlist.py build/flow/results/sky130hd/bluetail_eq/base/6_final.v off-list"
+command = "make check-cells-routed"
+says = "off-list sky130_fd_sc_hd__nand4_2"
+needs = ["build/flow/results/sky130hd/bluetail_eq/base/1_2_yosys.v",
+         "build/flow/results/sky130hd/bluetail_eq/base/2_floorplan.odb",
+         "build/flow/results/sky130hd/bluetail_eq/base/3_place.odb",
+         "build/flow/results/sky130hd/bluetail_eq/base/4_cts.odb",
+         "build/flow/results/sky130hd/bluetail_eq/base/5_1_grt.odb",
+         "build/flow/results/sky130hd/bluetail_eq/base/5_route.odb",
+         "build/flow/results/sky130hd/bluetail_eq/base/6_final.odb",
+         "build/flow/results/sky130hd/bluetail_eq/base/6_final.v",
+         "build/cell_list/*", "build/cell_list/lib/*", "build/flow/sram_views/*"]
+
+[[fault]]
+name = "scan-shift-cut"
+build = "python3 tests/cases/faults/damage_netlist.py build/flow/results/sky130hd/bluetail_eq/base/6_final.v chain-cut"
+command = "make scan-shift"
+says = "chain 3 breaks"
+needs = ["build/flow/results/sky130hd/bluetail_eq/base/6_final.v"]
+
+# The chain still traces with one scan enable tied low, so only the shift simulation sees it.
+[[fault]]
+name = "scan-shift-enable"
+build = "python3 tests/cases/faults/damage_netlist.py build/flow/results/sky130hd/bluetail_eq/base/6_final.v chain-enable"
+command = "make scan-shift"
+says = "chain 3: edge"
+needs = ["build/flow/results/sky130hd/bluetail_eq/base/6_final.v"]
+
+[[fault]]
+name = "reset-sim-final"
+build = "python3 tests/cases/faults/damage_netlist.py build/flow/results/sky130hd/bluetail_eq/base/6_final.v link-reset"
+command = "make reset-sim"
+says = "control X or Z"
+needs = ["build/flow/results/sky130hd/bluetail_eq/base/6_final.v"]
+
+[[fault]]
+name = "reset-sim-rtl"
+patch = "tests/cases/faults/link_reset_rtl.patch"
+command = "make reset-sim-rtl"
+says = "control X or Z"
+
+# The targets check reads the bench figures from the whole run's report, which is not there
+# while that run judges its faults, since a run empties its folder first. These two read the
+# passing figures in tests/cases/faults instead and judge the layout and clock reports alone.
+[[fault]]
+name = "clock-report-offset"
+build = "ODB=build/flow/results/sky130hd/bluetail_eq/base/6_final.odb openroad -exit tests/cases/faults/late_clock.tcl"
+command = "make targets SIGNOFF_REPORT=tests/cases/faults/bench_figures.json"
+says = "FAIL  ss_100C_1v60 sym_clk"
+needs = ["build/flow/results/sky130hd/bluetail_eq/base/2_floorplan.odb",
+         "build/flow/results/sky130hd/bluetail_eq/base/6_final.odb",
+         "build/flow/results/sky130hd/bluetail_eq/base/6_final.spef",
+         "build/cell_list/*", "build/cell_list/lib/*", "build/flow/sram_views/*"]
+
+[[fault]]
+name = "targets-pin-side"
+build = "ODB=build/flow/results/sky130hd/bluetail_eq/base/6_final.odb openroad -exit tests/cases/faults/move_pin.tcl"
+command = "make targets SIGNOFF_REPORT=tests/cases/faults/bench_figures.json"
+says = "elsewhere ['rx_valid"
+needs = ["build/flow/results/sky130hd/bluetail_eq/base/2_floorplan.odb",
+         "build/flow/results/sky130hd/bluetail_eq/base/6_final.odb",
+         "build/flow/results/sky130hd/bluetail_eq/base/6_final.spef",
+         "build/cell_list/*", "build/cell_list/lib/*", "build/flow/sram_views/*"]
+
+[[fault]]
+name = "floorplan-macro-turned"
+build = "ODB=build/flow/results/sky130hd/bluetail_eq/base/3_place.odb openroad -exit tests/cases/faults/turn_macro.tcl"
+command = "make check-floorplan"
+says = "u_capture_ram0.u_sram R0 at y"
+needs = ["build/flow/results/sky130hd/bluetail_eq/base/2_floorplan.odb",
+         "build/flow/results/sky130hd/bluetail_eq/base/3_place.odb",
+         "build/cell_list/*", "build/cell_list/lib/*", "build/flow/sram_views/*"]
