@@ -108,7 +108,7 @@ east die edge, and their two ends are the block's only supply pins.
      - met5, 1.6 um deep from the edge, 6.4 um high
      - y = 44.88 to 1432.08 every 40.8, on x = 0 and x = 2930.66
 
-The chip joins every one of the 142 pins, for example by carrying each strap
+The chip must join every one of the 142 pins, for example by carrying each strap
 on beyond the edge into its own grid or into a vertical ring beside the
 block. The block's drop figures assume all of them fed, from both edges.
 
