@@ -198,7 +198,9 @@ was made explicit.
        into the shadows and the trainer, the trainer keeps every DFE tap
        frozen, and a rollback uses only slots stored during the hold.
      - Bench run ``precode`` (taps unchanged across a hand-over and a
-       rollback with precoding on); model tests ``HoldTest``.
+       rollback with precoding on, and a write arming precoding on in the
+       swap point that turns it off, which first failed and was fixed in
+       ``eq_ctrl``); model tests ``HoldTest``.
    * - 21
      - A sys_clk reset while a link read waits in the sym_clk domain could
        let the next request change the held address and data.

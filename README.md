@@ -20,10 +20,13 @@ through `make signoff` to GDS and a whole sign-off run in both modes. Its misses
 stand in `signoff/pending`, one row each with its figure and cause, and the run
 records in `runs/` say what they are and what comes next.
 
-**RTL freeze.** The RTL is frozen at commit 265e534 (the DFE change after the
-first routed timing, on top of the second review's fixes). From here on an RTL
-change needs a reason from a report, a review or a failing test, named in its
-commit.
+**RTL freeze.** The RTL was frozen at commit 265e534 (the DFE change after the
+first routed timing, on top of the second review's fixes). Since then it has
+changed twice, each time for a reason named in its commit: the DFE keeps its
+own copy of the block mode's level shift (f9a5b97, from `signoff-1`'s five
+setup misses, whose paths start at `blk_mode`), and the precoding hold
+restarts when a PRECODE write arms precoding on in the swap point that turns it
+off (2a1e6d5, from a failing bench case). Any further change needs the same.
 
 ## Targets and measured results
 
