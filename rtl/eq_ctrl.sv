@@ -257,6 +257,7 @@ module eq_ctrl #(
   logic              mode_due;
   logic              lock_acquired;
   logic              precode_write;
+  logic              mode_set_write;
   logic              precode_on_request;
   logic              precoding_next;
   logic              hold;
@@ -267,8 +268,33 @@ module eq_ctrl #(
   assign freeze = {freeze_hi[11:0], freeze_lo} | (hold ? DFE_FREEZE : 28'd0);
   assign blk_precode = precoding;
   assign block_next = block_number + 12'd1;
-  assign precode_due = swap_point && precode_arm && precode_block == block_next;
-  assign mode_due = swap_point && mode_set_arm && mode_set_block == block_next;
+
+  // Armed block matches
+  // The counter's increment and the compare with an armed block would sit in
+  // front of the hold's fan-out to every trainer tap, so each match is a
+  // register, loaded from the next values of the counter and the armed block.
+  logic [11:0] block_number_d;
+  logic [11:0] precode_block_d;
+  logic [11:0] mode_set_block_d;
+  logic        precode_match;
+  logic        mode_match;
+
+  assign block_number_d = lock_acquired ? 12'd0 : (swap_point ? block_next : block_number);
+  assign precode_block_d = precode_write ? pending_data[11:0] : precode_block;
+  assign mode_set_block_d = mode_set_write ? pending_data[11:0] : mode_set_block;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      precode_match <= 1'b0;
+      mode_match <= 1'b0;
+    end else begin
+      precode_match <= precode_block_d == block_number_d + 12'd1;
+      mode_match <= mode_set_block_d == block_number_d + 12'd1;
+    end
+  end
+
+  assign precode_due = swap_point && precode_arm && precode_match;
+  assign mode_due = swap_point && mode_set_arm && mode_match;
   assign mode_load = mode_due;
   assign mode_next = mode_set_mode;
   assign lock_acquired = new_lock_start && !locked;
@@ -336,7 +362,7 @@ module eq_ctrl #(
         precode_arm <= 1'b0;
       end
 
-      if (register_write && pending_addr[11:0] == 12'h00E) begin
+      if (mode_set_write) begin
         mode_set_arm <= pending_data[15];
         mode_set_mode <= pending_data[14:12];
         mode_set_block <= pending_data[11:0];
@@ -836,6 +862,7 @@ module eq_ctrl #(
   // precoding on in the swap point that turns it off ends the hold and starts a new one, as if the
   // write came a cycle later.
   assign precode_write = register_write && pending_addr[11:0] == 12'h00B;
+  assign mode_set_write = register_write && pending_addr[11:0] == 12'h00E;
   assign precode_on_request = pending_data[15] && pending_data[14];
   assign precoding_next = precode_due ? precode_state : precoding;
   assign hold_end = hold && ((precode_due && !precode_state) || (precode_write && !precode_on_request && !precoding_next));
