@@ -48,6 +48,9 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(CELL_LIST_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)
 export FAST_LIB_FILES = $(CELL_LIST_DIR)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS)
 
+# The typical corner serves only the hand-off timing model (make views).
+export TYP_LIB_FILES = $(CELL_LIST_DIR)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_LIBS)
+
 # Floorplan
 export DIE_AREA = 0 0 2930.66 1487.84
 export CORE_AREA = 10.12 16.32 2920.54 1471.52
