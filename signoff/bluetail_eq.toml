@@ -94,6 +94,35 @@ from = ["u_link.req_write", "u_link.req_addr", "u_link.req_data"]
 to = ["u_ctrl.pending_write", "u_ctrl.pending_addr", "u_ctrl.pending_data"]
 reason = "held request words, stable until the request is acknowledged; the register file takes them on req_valid, which follows the synchronized request toggle"
 
+# Hand-off views
+# make views writes them and make views-commit copies them to views/, which it does only for
+# views of 6_final. None is committed yet, because the views should come from the first routed
+# design that passes, so this check fails until then (signoff/pending).
+
+[[rebuilt]]
+committed = "views/bluetail_eq.lef"
+built = "build/views/bluetail_eq.lef"
+
+[[rebuilt]]
+committed = "views/bluetail_eq_ss_100C_1v60.lib"
+built = "build/views/bluetail_eq_ss_100C_1v60.lib"
+
+[[rebuilt]]
+committed = "views/bluetail_eq_tt_025C_1v80.lib"
+built = "build/views/bluetail_eq_tt_025C_1v80.lib"
+
+[[rebuilt]]
+committed = "views/bluetail_eq_ff_n40C_1v95.lib"
+built = "build/views/bluetail_eq_ff_n40C_1v95.lib"
+
+[[rebuilt]]
+committed = "views/bluetail_eq_func.sdc"
+built = "build/views/bluetail_eq_func.sdc"
+
+[[rebuilt]]
+committed = "views/bluetail_eq_shift.sdc"
+built = "build/views/bluetail_eq_shift.sdc"
+
 # Faults of the project's own checks
 # Each is planted in the copy's build (or its RTL) and the check is then run as make signoff
 # or CI runs it. The planting scripts are in tests/cases/faults.
