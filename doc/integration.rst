@@ -414,41 +414,82 @@ which missed by 3.5 ps at ff in ``signoff-1``.
 Hand-off views
 --------------
 
-``make views`` writes the views to ``build/views``. It runs ``make finish``
-first, so from a clean checkout it builds the whole flow, and on a finished
-build it only writes the views again.
+``make views`` writes the views to ``build/views`` from the final routed
+design, which is ``6_final`` of the post-route ECO variant. It does not build
+that design itself and stops if ``6_final.odb`` is missing, so on a clean
+checkout it runs after ``make finish``, ``make extract`` and ``make eco``, as in
+``make signoff``.
 
 .. list-table::
    :header-rows: 1
 
    * - file
      - contents
-   * - ``6_final.gds``
-     - layout, with the SRAMs' GDS merged in
+     - committed
    * - ``bluetail_eq.lef``
      - abstract: outline, pins, and every used layer blocked
-   * - ``bluetail_eq_slow.lib``
+     - yes
+   * - ``bluetail_eq_ss_100C_1v60.lib``
      - timing model at ss_100C_1v60
-   * - ``bluetail_eq_fast.lib``
+     - yes
+   * - ``bluetail_eq_tt_025C_1v80.lib``
+     - timing model at tt_025C_1v80
+     - yes
+   * - ``bluetail_eq_ff_n40C_1v95.lib``
      - timing model at ff_n40C_1v95
+     - yes
+   * - ``bluetail_eq_func.sdc``
+     - the constraints of mode ``func`` as the sign-off reads them
+     - yes
+   * - ``bluetail_eq_shift.sdc``
+     - the constraints of mode ``shift`` as the sign-off reads them
+     - yes
+   * - ``6_final.gds``
+     - layout, with the SRAMs' GDS merged in
+     - no
    * - ``6_final.v``
      - final netlist, with the scan chains
+     - no
    * - ``6_final.sdc``
-     - the constraints as the flow ends
+     - the constraints as the flow ends, with ``scan_en`` and ``test_mode`` free
+     - no
    * - ``6_final.spef``
      - parasitics of the flow's own extraction
+     - no
 
 Each timing model is written in an OpenROAD session with its corner alone,
-because with both corners loaded the fast model gets the slow clock-to-output.
-There is no typical-corner model. The models are written from the final SDC,
-which sets a ``buf_2`` as the driver of every input, the clock pins included,
-and the timing model counts that driver into its arcs. A chip that drives
-``sym_clk`` harder will see the block slightly faster than the models say. We
-have not measured by how much.
+because with several corners loaded the fast model gets the slow
+clock-to-output. The typical model uses the kit's tt_025C_1v80 cells and the
+SRAMs' own typical view, and the flow itself never times that corner. Each
+file names its library after its corner (``bluetail_eq_ss_100C_1v60`` and so
+on), and the cell is ``bluetail_eq`` in all three. The models are written
+from the flow's final SDC, which leaves ``scan_en`` and ``test_mode`` free, so
+the arcs cover both modes. That SDC sets a ``buf_2`` as the driver of every
+input, the clock pins included, and the timing model counts that driver into
+its arcs. A chip that drives ``sym_clk`` harder will see the block slightly
+faster than the models say. We have not measured by how much.
 
-The views are build products and are not committed, so the sign-off has no
-committed view to compare with a rebuilt one. ``signoff-1`` wrote its views in
-226 s, and they carry that run's open items (setup -0.023 ns on 5 trainer
-endpoints, hold -0.003 ns at one SRAM input, the slew, capacitance, clock-slew
-and antenna misses). Views for the chip should come from the first run that
-passes the sign-off.
+The two mode files come from ``flow/write_mode_sdc.tcl``. It reads the final
+database with its SPEF and the ss_100C_1v60 libraries, reads
+``flow/constraints/bluetail_eq.sdc`` with ``SIGNOFF_MODE`` set and the clock
+tree marked as built, and writes the result with ``write_sdc``. The ``func``
+file holds ``scan_en`` and ``test_mode`` low by case analysis and the ``shift``
+file holds them high. Their port delays carry a ``-reference_pin``, the clock
+pin of the register nearest the mean clock arrival at ss. The sign-off reads
+the constraints once for each corner, so at ff it may take another register
+within the spread given under Clocks. The files also name the link's held
+words and synchronizer stages, so they apply to the block's own netlist and
+not to the abstract. For the chip they record the budgets that the block was
+timed against.
+
+Every view starts with a comment line saying that ``make views`` generated it
+and from which stage, and that it must not be edited. ``make views-commit``
+copies the LEF, the three models and the two mode files to ``views/``, and it
+refuses any file whose first line names a stage other than ``6_final``. The
+sign-off's rebuilt check then compares each committed view with the one just
+built, and Liberty figures may differ by 1% or 0.5 ps. No view is committed yet, since
+the views for the chip should come from the first run that passes the
+sign-off, and ``signoff-1`` left open items (setup -0.023 ns on 5 trainer
+endpoints, hold -0.003 ns at one SRAM input, the slew, capacitance,
+clock-slew and antenna misses). Until then the rebuilt check fails and stands
+on the pending list.

@@ -65,8 +65,8 @@ The whole sign-off, which takes hours and runs outside CI:
 
 It rebuilds from the checkout through clock tree, routing, fill and GDS
 (`make finish`), writes the hand-off views to `build/views` (`make views`: GDS,
-LEF, Liberty at the slow and the fast corner, netlist, SDC, SPEF), runs
-`signoff run signoff/bluetail_eq.toml --record` in both modes at both corners,
+LEF, Liberty at ss, tt and ff, the SDC of each sign-off mode, netlist, SPEF),
+runs `signoff run signoff/bluetail_eq.toml --record` in both modes at both corners,
 and then the project's own checks: the cell list on every stage's netlist
 including the routed one, a scan shift through all eight chains, a four-state
 reset simulation of the final netlist, the clock-tree report and the targets
@@ -76,9 +76,10 @@ checks is also run on a damaged copy, where it must fail.
 Other targets: `make bench`, `make bench-open` (the bench cases that still
 fail, each a row of `signoff/pending`), `make cases` (regenerates `tests/cases`
 from the model), `make synth`, `make floorplan`, `make place`, `make cts`,
-`make route`, `make check-cells`, `make check-floorplan`, `make report-placed`
-(setup slack by unit and the DFE loop paths), `make clock-report` and
-`make picture`.
+`make route`, `make views-commit` (copies the hand-off views of the final
+design to `views/`), `make check-cells`, `make check-floorplan`,
+`make report-placed` (setup slack by unit and the DFE loop paths),
+`make clock-report` and `make picture`.
 
 Tools it needs, all used where they are installed: the `signoff` command (the
 project's sign-off, which runs Verilator for the bench), OpenROAD-flow-scripts
