@@ -261,7 +261,7 @@ the six SRAMs and the four ``sdlclkp_2`` gates (correlator, capture, snapshot
 and trainer), and its tree spans the whole band. ``sys_clk`` only clocks the
 link's sys_clk half in the north-west corner.
 
-The tree is built in three steps, each a hook of the clock tree stage that
+The tree is built in four steps, each a hook of the clock tree stage that
 finds its objects by query.
 
 1. Before the tree (``flow/clock_tree.tcl``), the clock pins of the six SRAMs
@@ -285,6 +285,13 @@ finds its objects by query.
    leaf buffer that clocks most of the macro's read registers and driven from
    the net above that leaf, so that the macro is clocked like a leaf of the
    register tree next to it.
+4. The tree builder levels each gated branch against the free tree with
+   chains of delay buffers, by its own delay model. On the first netlist with
+   this tree it overshot, and the free registers arrived 0.30 ns after those
+   behind the clock gates on average, which every path between the two lost
+   on top of the derates. ``flow/clock_balance.tcl`` takes the free trunk's
+   delay buffers out, nearest the root first, while that brings the two mean
+   arrivals closer (``runs/close-1.rst``).
 
 The SRAM's read path is the one that sets how far its clock may stray. Read
 data follows the falling edge of ``clk0`` and is taken by the read register

@@ -1,0 +1,126 @@
+close-1: the designed clock tree and SRAM pins on the new netlist
+==================================================================
+
+``close-1`` is the first run with every closure fix of this round in it:
+the DFE's own copy of the mode's level shift (f9a5b97), the precoding hold
+fix (2a1e6d5), the SRAM read registers and input buffers, the designed
+clock structure and the larger antenna margin. It ran from the working tree
+of commit 2a1e6d5 with the flow of 0c18d60 and the clock levelling of the
+commit that followed, in ``build/`` as variant ``dev``, 8 threads (placement
+6), one stage after another with a look at each. It is a development run,
+not a clean-clone ``make signoff``.
+
+Placement
+---------
+
+Synthesis gave 64,379 cells (1,888,821 um2 with the macros). Placement took
+41 minutes, almost all of it the repair inside timing-driven global
+placement, and ``flow/sram_pins.tcl`` then put 88 read registers beside their
+``dout0`` pins and 111 buffers beside SRAM inputs. The floorplan check
+(``make check-floorplan``) passed on the placed design, with no cell within
+10 um of a macro, at 48.5% placed utilization.
+
+With ideal clocks the worst setup slack was -0.087 ns (TNS -0.58 ns). The
+paths from ``u_ctrl.blk_mode`` that missed in ``signoff-1`` now have 1.82 ns
+of slack at placement, against 0.36 ns on the same paths before the DFE took
+its own copy.
+
+Clock tree
+----------
+
+The first tree on this placement left setup at -1.037 ns before repair and
+-0.472 ns (805 endpoints) after it, on paths from ``u_ctrl`` into the
+trainer's taps. The launch register sat on the free tree and the capture
+register behind the trainer's clock gate::
+
+    u_ctrl.block_number[0]/CLK          4.570 ns (late, free tree, two delay buffers on its trunk)
+    u_lms.g_dfe[6].u_tap.working[17]/CLK 3.755 ns (early, behind u_lms.u_clock_gate)
+
+Over all registers the free tree arrived at 4.523 ns on average and the gated
+ones at 4.244 ns, at placement parasitics. The tree builder levels gated
+branches against the free tree by its own delay model, and here it put two
+delay buffers on the free trunk that overshot. ``flow/clock_balance.tcl``
+now takes the free trunk's delay buffers out, nearest the root first, while
+that brings the two means closer. It took out one::
+
+    [INFO FLW-0930] sym_clk mean arrival: 3061 free registers 4.522 ns, 2361 gated 4.242 ns.
+    [INFO FLW-0932] Took out delaybuf_14_sym_clk: free registers 4.116 ns, gated 4.244 ns.
+
+Setup after the tree and its repair then came to -0.142 ns on 37 endpoints
+(TNS -2.5 ns) with 49 hold buffers. The tree step took 9 minutes 18
+seconds. The clock report at placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks
+     - ss mean (ns)
+     - ss skew (ns)
+     - ss offset (ns)
+     - ff mean (ns)
+     - ff skew (ns)
+   * - ``sym_clk`` registers (5,416)
+     - 4.174
+     - 0.607
+     - 0.340
+     - 1.681
+     - 0.248
+   * - ``sym_clk`` input registers (17)
+     - 4.305
+     - 0.246
+     - 0.193
+     - 1.748
+     - 0.102
+   * - ``sym_clk`` output registers (19)
+     - 3.978
+     - 0.019
+     - 0.193
+     - 1.620
+     - 0.010
+   * - SRAM clock pins (6)
+     - 4.029
+     - 0.201
+     - 0.188
+     - 1.633
+     - 0.078
+   * - ``sys_clk`` registers (66)
+     - 1.258
+     - 0.015
+     - 0.008
+     - 0.511
+     - 0.007
+
+Each SRAM clock pin now arrives 0.02 to 0.45 ns before the registers that
+launch its inputs at ss (0.13 to 1.13 ns after them in ``signoff-1``), and
+within -0.19 to +0.08 ns of its read registers, against the 4.9 ns that the
+half-cycle read path affords (``doc/floorplan.rst``, Clocks).
+
+Global route
+------------
+
+Global routing had no overflow and used 20.6% of the resources (met1 31.9%,
+met2 24.0%, met3 20.0%, met4 3.7%, met5 6.5%), 3,918,227 um of wire. The
+antenna repair with a 50% margin inserted 3,968 diodes in five rounds and left
+11 nets over the margin. The stage took 16 minutes 38 seconds.
+
+Setup at global-route parasitics fell to -0.764 ns on 1,029 endpoints before
+the repair and -0.827 ns (TNS -394 ns, 1,022 endpoints) after it. The worst
+path is new::
+
+    u_ctrl.block_number[0]/Q    4.88 ns
+    ten or2 stages              (block_number + 1 compared with precode_block)
+    u_ctrl.precoding_next       11.66 ns
+    hold_start and its buffer tree to every trainer tap
+    u_lms.g_ffe[6].u_tap.working[18]/D
+
+The precoding fix of 2a1e6d5 starts a hold from ``precoding_next``, which
+depends on ``precode_due`` and so on the counter's increment and the compare
+with the armed block, and the hold fans out to every trainer tap across the
+band. Commit f782097 registers the compare (``precode_match`` and
+``mode_match``, loaded from the next values of the counter and the armed
+blocks), so that ``precode_due`` is one gate after ``swap_point``.
+
+The routed part of this run (detailed routing, the ECO stage and the
+sign-off command on RTL 2a1e6d5) serves to try the stages after global route,
+which had not yet run on this flow; its timing is not the design's, since
+the cause of the miss above is fixed in the RTL. ``close-2`` carries that fix.
