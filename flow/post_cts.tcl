@@ -17,7 +17,7 @@ foreach port {sym_clk sys_clk} {
   set side_y [expr {$y <= [$core yMin] / double($dbu) ? $inset : ($y >= [$core yMax] / double($dbu) ? -$inset : 0)}]
   insert_buffer -buffer_cell $port_buffer -net [[$bterm getNet] getName] \
     -location [list [expr {$x + $side_x}] [expr {$y + $side_y}]] \
-    -buffer_name ${port}_port -net_name ${port}_port
+    -buffer_name ${port}_port_buffer -net_name ${port}_port_net
 }
 
 # SRAM clock pins onto the register tree

@@ -124,7 +124,7 @@ foreach sram [sram_insts] {
     lassign [beside_macro $sram $x $y $standoff] px py
     insert_buffer -buffer_cell $input_buffer \
       -load_pins [get_pins "[$sram getName]/$pin"] -location [list $px $py] \
-      -buffer_name sram_input -net_name sram_input
+      -buffer_name sram_input_buffer -net_name sram_input_net
     incr added
   }
 }
