@@ -120,7 +120,43 @@ band. Commit f782097 registers the compare (``precode_match`` and
 ``mode_match``, loaded from the next values of the counter and the armed
 blocks), so that ``precode_due`` is one gate after ``swap_point``.
 
-The routed part of this run (detailed routing, the ECO stage and the
-sign-off command on RTL 2a1e6d5) serves to try the stages after global route,
-which had not yet run on this flow; its timing is not the design's, since
-the cause of the miss above is fixed in the RTL. ``close-2`` carries that fix.
+Detailed routing, the ECO stage and sign-off
+--------------------------------------------
+
+We routed this run anyway, knowing its timing was not the design's, because
+the stages after global route had not yet run on this flow: the SRAM input
+buffers, the larger antenna margin, the capped diode rounds, sign-off's
+extraction as the ECO's parasitics, the ECO stage itself and a whole
+sign-off on its result. Each step went through ``build/`` by hand in the
+order of ``make signoff``; the sign-off command ran in a worktree of the
+project at the run's RTL (2a1e6d5), lying beside the project, so ``lock``
+was compared.
+
+* Detailed routing took 29 minutes 23 seconds (111 minutes in ``signoff-1``)
+  and ended with no violation. Three nets broke the antenna rule
+  (``drt_antennas.log``, side-area ratios 6839 against 6799 and 6044 against
+  5930), and the capped diode rounds added none.
+* Sign-off's extraction (``make extract``) first failed: 13 of 73,943 nets
+  had no parasitics. ``insert_buffer`` appends one counter to the names of
+  the buffer and its net, and with one prefix for both, 110 SRAM input nets
+  carried the name of another input buffer. We renamed them in this run's
+  database (``<name>_net``) and the hooks now use different prefixes
+  (commit after f782097).
+* The ECO stage (``make eco``) read sign-off's parasitics and took 24
+  minutes 17 seconds::
+
+      == routed design
+      slow: worst setup slack -0.556, worst hold slack 0.192
+      fast: worst setup slack 4.961, worst hold slack 0.026
+      max slew: 931 violations, worst slack -0.335
+      == after repair, unrouted nets estimated
+      slow: worst setup slack -0.303, worst hold slack 0.192
+      fast: worst setup slack 4.961, worst hold slack 0.052
+      max slew: 72 violations, worst slack -0.176
+      ECO cells: 30 added, 308 resized, 0 removed
+      ECO nets: 1228 routed nets unrouted for rerouting
+      ECO antenna rounds: 2
+
+  It routed the 1,228 nets without a violation, and its two antenna rounds
+  took the antenna violations from 8 to 1 to 0.
+

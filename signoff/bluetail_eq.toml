@@ -148,6 +148,8 @@ needs = ["build/flow/results/sky130hd/bluetail_eq/$flow/1_2_yosys.v",
          "build/flow/results/sky130hd/bluetail_eq/$flow/4_cts.odb",
          "build/flow/results/sky130hd/bluetail_eq/$flow/5_1_grt.odb",
          "build/flow/results/sky130hd/bluetail_eq/$flow/5_route.odb",
+         "build/flow/results/sky130hd/bluetail_eq/$flow/6_final.odb",
+         "build/flow/results/sky130hd/bluetail_eq/$flow/6_final.v",
          "build/flow/results/sky130hd/bluetail_eq/$variant/6_final.odb",
          "build/flow/results/sky130hd/bluetail_eq/$variant/6_final.v",
          "build/cell_list/*", "build/cell_list/lib/*", "build/flow/sram_views/*"]
