@@ -473,6 +473,13 @@ the trainer in the middle. A region that
 pulled the DFE east would move that wire onto the FFE's group sums instead,
 so the DFE gets none.
 
+The routed run ``close-1`` shows what that wire costs. The stage-5 sum
+registers (``u_dfe.stage5_q``) ended up at the east end, so a 2 mm net from
+the FFE side (x = 514 um) to x = 2550 um lies inside the stage-5 path, and
+the worst setup path of that run runs along it. Stage 6 has about 5 ns to
+spare, so the band is better crossed after the stage-5 registers, with those
+registers beside the FFE. That is the next placement change to try.
+
 Placement guides were tried on the trial netlist to keep the DFE and SNR east
 of x = 1750 um and the FFE west of x = 1150 um, as large inclusive regions. The
 placer keeps every other cell out of a region, so such guides act as fences

@@ -172,23 +172,16 @@ ns and a hold uncertainty of 0.05 ns on both clocks, 5% derates on cells and
 nets, and setup at ss_100C_1v60 with hold at ss_100C_1v60 and
 ff_n40C_1v95.
 
-The ``sym_clk`` pin drives a net from the west edge to the root of the tree
-near the middle of the band. In ``signoff-1`` that net loaded the assumed
-``buf_2`` with 216.6 fF against its limit of 198.7 fF, and the root buffer's
-input saw 1.64 ns of slew. A buffer at the port is to cure this, and the miss
-stands on the pending list until then. Meanwhile the chip should drive
-``sym_clk`` from a strong clock buffer close to the pin.
+Each clock pin drives a ``clkbuf_16`` placed 15 um inside it, so the chip
+sees one short net at each clock port.
 
 Insertion delay and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The tree of ``signoff-1`` is not the final one. Its SRAM clock pins hang on a
-tree of their own, 0.13 to 1.13 ns after the registers that launch their
-inputs at ss, and a leaf of the snapshot RAM's read register is too long.
-Both are to change, and so the insertion delay and skew of each clock are not
-yet measured on the final tree. ``make clock-report`` writes them for each
-corner (``build/reports/clock_CORNER.txt``), and the table waits for the run
-on the final tree.
+The figures are from ``make clock-report`` on the routed design of
+``close-1`` with its SPEF, over the registers and SRAM clock pins of each
+clock. That run's RTL is 2a1e6d5, one commit before the RTL as it stands; the
+clock structure is the same.
 
 .. list-table::
    :header-rows: 1
@@ -201,34 +194,33 @@ on the final tree.
      - run
    * - ``sym_clk``
      - ss_100C_1v60
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - to be named
+     - 3.527 to 4.038
+     - 3.797
+     - 0.511
+     - ``close-1``
    * - ``sym_clk``
      - ff_n40C_1v95
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - to be named
+     - 1.427 to 1.621
+     - 1.527
+     - 0.194
+     - ``close-1``
    * - ``sys_clk``
      - ss_100C_1v60
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - to be named
+     - 1.069 to 1.086
+     - 1.078
+     - 0.016
+     - ``close-1``
    * - ``sys_clk``
      - ff_n40C_1v95
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - to be named
+     - 0.430 to 0.438
+     - 0.434
+     - 0.007
+     - ``close-1``
 
-What ``signoff-1`` did measure is the spread of the port registers around the
-mean arrival, which the port budgets below depend on. They lay within 0.443 ns
-of their clock's mean arrival at ss and within 0.191 ns at ff, against the
-0.5 ns (``sym_clk``) and 0.6 ns (``sys_clk``) that the sign-off allows a block
-with macros.
+The port registers lay within 0.214 ns of their clock's mean arrival at ss
+and within 0.072 ns at ff, against the 0.5 ns (``sym_clk``) and 0.6 ns
+(``sys_clk``) that the sign-off allows a block with macros. The six SRAM
+clock pins arrived within 0.193 ns of the mean at ss.
 
 Port budgets
 ~~~~~~~~~~~~

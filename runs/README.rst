@@ -77,6 +77,33 @@ The records below explain the runs that decided something.
      - 0
      - 0
      - 2,068,126 (49%)
+   * - ``cts-2`` (six trees)
+     - 86fa2bc
+     - clock tree and its repair
+     - -0.126 to +0.026
+     - -
+     - 77 to 107 hold buffers
+     - -
+     - -
+     - -
+   * - ``close-1``
+     - 2a1e6d5
+     - GDS, ECO stage and a whole sign-off run (development run)
+     - -1.844
+     - -175.5
+     - +0.052
+     - 0
+     - 0
+     - 2,097,758 (50%)
+   * - ``close-2``
+     - f782097
+     - detailed route (sign-off's timing checks only, before the ECO)
+     - -0.336
+     - -2.757
+     - +0.046
+     - 0
+     - 0
+     - -
 
 Records
 -------
@@ -104,3 +131,13 @@ Records
   case ``precode`` now checks a write arming precoding in the swap point that
   turns it off, the open case is gone, and coverage and mutants are as in
   ``function-1``.
+* ``cts-2.rst``: the designed clock structure on the ``signoff-1`` netlist:
+  SRAM clock pins off the tree builder's macro tree, port buffers, six sink
+  clustering settings; the tool's own clustering halves the register spread.
+* ``close-1.rst``: every closure fix of this round through the ECO stage and
+  a whole sign-off. Hold, capacitance, clock slew, antennas and the SRAM
+  clock balance now pass; setup fails on the ECO's own repeaters on the
+  DFE's 2 mm stage-5 net, and the RTL's precoding compare in front of the
+  hold's fan-out was found and registered.
+* ``close-2.rst``: the registered compare, routed: -0.336 ns on 23 DFE
+  endpoints before any ECO.

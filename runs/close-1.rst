@@ -160,3 +160,104 @@ was compared.
   It routed the 1,228 nets without a violation, and its two antenna rounds
   took the antenna violations from 8 to 1 to 0.
 
+What the sign-off command said
+------------------------------
+
+``signoff run signoff/bluetail_eq.toml --record -D flow=dev -D variant=dev_eco``
+in the worktree beside the project, 8 jobs, 31 minutes::
+
+    PASS  lock, design, size, structure, bench, crossings, coverage, equiv,
+          placement, grid, parasitics, corners, routing, exceptions,
+          constrained, sdc, macros, power, ir, gatesim, mutants, rtl, lvs,
+          drc, goals (die area 4,360,353 um2)
+    FAIL  slack        setup/func/ss_100C_1v60: -1.8437 ns, u_dfe.term_val[1]/Q to
+                       u_dfe.stage5_q[14]/D; 595 of 11130 endpoints miss, by 175.5 ns in all
+    FAIL  electrical   slew at ss: 261 pins over; worst wire27613/A 1.451 ns
+    FAIL  antenna, clocks   only their rows of signoff/pending, under which nothing failed
+    ERROR faults       8 of 9 items passed (cell-list-final: its clean copy lacked the
+                       flow variant's 6_final, which make check-cells-routed also reads)
+    OPEN  rebuilt      no view committed yet
+    SIGNOFF FAIL bluetail_eq (not signed off): 25 passed
+
+Hold (+0.052 ns at ff), capacitance, the clock slews, antennas and the SRAM
+clock balance all met, so their rows left ``signoff/pending``. The sign-off's
+own figures went to ``runs/signoff.csv``: 64,373 cells synthesized, cell
+area 761,878 um2, 2,850,300 um of wire, 80.6 mW.
+
+The setup miss is the ECO's. The net from ``place17227`` (a ``buf_16`` at
+x = 514 um, on the FFE side) to ``u_dfe.stage5_q[14]`` (x = 2550 um) is 2 mm
+long. The ECO's ``repair_design`` cut it with two ``buf_2`` repeaters, at x =
+700 and 1629 um, which then drove 185.8 and 162.5 fF (1.42 and 1.24 ns slew),
+and its timing repair ran before the new nets had wires, so it saw no delay
+on them::
+
+    0.297  14.126 ^ place17227/X (buf_16)
+    1.125  15.251 ^ wire27614/X (buf_2)   185.77 fF, slew 1.419
+    1.586  16.837 ^ wire27613/X (buf_2)   162.47 fF, slew 1.238
+                17.028 ^ u_dfe.stage5_q[14]/D   slack -1.844
+
+Two things follow. The DFE's stage-5 sum registers sit at the east end, so
+the stage-5 path carries the band crossing; placed beside the FFE, they
+would leave the crossing to stage 6, which has about 5 ns to spare. And the
+ECO stage must repair once more after its legalization, with the new nets
+estimated, before it routes.
+
+The project's own checks on this run (in the same worktree):
+``check-cells-routed`` (zero off-list instances on every stage, the ECO's
+database and netlist included), ``scan-shift`` (all eight chains),
+``reset-sim`` (final netlist) and ``targets`` with the clock report all
+passed. The clock report on the routed design with its SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks
+     - ss mean (ns)
+     - ss skew (ns)
+     - ss offset (ns)
+     - ff mean (ns)
+     - ff skew (ns)
+     - ff offset (ns)
+   * - ``sym_clk`` registers (5,416)
+     - 3.797
+     - 0.511
+     - 0.257
+     - 1.527
+     - 0.194
+     - 0.095
+   * - input registers (17)
+     - 3.842
+     - 0.228
+     - 0.112
+     - 1.559
+     - 0.097
+     - 0.060
+   * - output registers (19)
+     - 3.578
+     - 0.013
+     - 0.214
+     - 1.455
+     - 0.008
+     - 0.072
+   * - SRAM clock pins (6)
+     - 3.700
+     - 0.241
+     - 0.193
+     - 1.499
+     - 0.094
+     - 0.069
+   * - ``sys_clk`` registers (66)
+     - 1.078
+     - 0.016
+     - 0.008
+     - 0.434
+     - 0.007
+     - 0.004
+
+Every SRAM clock pin arrives between 0.401 ns before and 0.201 ns after the
+registers that launch its inputs at ss (0.113 ns before to 0.074 ns after at
+ff), and within -0.187 to +0.177 ns of its read registers, far inside the
+4.9 ns of the half-cycle read path.
+
+Not run on this run: the damaged copies by their make targets (the faults
+check planted them instead), ``make views``.

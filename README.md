@@ -9,43 +9,49 @@ captured S2 pilot, and a per-block SNR estimator that picks one of eight modes.
 It is one flat level, `bluetail_eq`, on sky130_fd_sc_hd with the fab's
 restricted cell list and six OpenRAM macros.
 
-![routed layout](runs/signoff-1.png)
+![routed layout](runs/close-1.png)
 
-*Run `signoff-1`, routed: the six SRAMs (grey) in their two rows, flops
+*Run `close-1`, routed after the ECO stage: the six SRAMs (grey) in their two rows, flops
 coloured by unit (FFE red, DFE orange, trainer blue, correlator green, SNR
 magenta, control cyan, link yellow) and other cells light grey.*
 
-**Status: not signed off.** The first full pass went from a clean checkout
-through `make signoff` to GDS and a whole sign-off run in both modes. Its misses
-stand in `signoff/pending`, one row each with its figure and cause, and the run
-records in `runs/` say what they are and what comes next.
+**Status: not signed off.** The latest whole sign-off run, `close-1`, went
+through placement, the designed clock tree, routing, the post-route ECO stage
+and the sign-off command in both modes: 25 checks pass, among them hold,
+antennas, capacitance, clock slew, DRC, LVS and IR. Setup and slew at ss
+fail, and the run record says why. Its routed successor `close-2` (the RTL
+as it stands) is 0.34 ns short on 23 DFE endpoints before any ECO. The
+misses stand in `signoff/pending`, one row each with its figure and cause.
+`close-1` was a development run in stages, not a clean-clone `make signoff`.
 
 **RTL freeze.** The RTL was frozen at commit 265e534 (the DFE change after the
 first routed timing, on top of the second review's fixes). Since then it has
-changed twice, each time for a reason named in its commit: the DFE keeps its
-own copy of the block mode's level shift (f9a5b97, from `signoff-1`'s five
-setup misses, whose paths start at `blk_mode`), and the precoding hold
-restarts when a PRECODE write arms precoding on in the swap point that turns it
-off (2a1e6d5, from a failing bench case). Any further change needs the same.
+changed three times, each time for a reason named in its commit: the DFE keeps
+its own copy of the block mode's level shift (f9a5b97, from `signoff-1`'s five
+setup misses, whose paths start at `blk_mode`), the precoding hold restarts
+when a PRECODE write arms precoding on in the swap point that turns it off
+(2a1e6d5, from a failing bench case), and the armed-block matches of PRECODE
+and MODE_SET are registers (f782097, from `close-1`'s global-route timing).
+Any further change needs the same.
 
 ## Targets and measured results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| symbol clock | 80 MHz (12.5 ns) at ss_100C_1v60, 0.33 ns setup uncertainty, 5% OCV | setup -0.023 ns on 5 endpoints (trainer taps), from sign-off's extraction; DFE loops met | `signoff-1`, 265e534 |
-| system clock | 50 MHz (20 ns) | met in both modes | `signoff-1`, 265e534 |
-| hold | 50 ps uncertainty, at ss and ff | -0.003 ns on 1 endpoint (snapshot RAM input at ff); every other endpoint met | `signoff-1`, 265e534 |
-| port budgets | rx 5.0 ns in, dec 4.4 ns out, cfg 10 ns each way, from the mean clock arrival | met (`sdc`, `constrained`, `slack` items of the ports pass); port registers within 0.45 ns of the mean arrival | `signoff-1`, 265e534 |
-| latency | at most 8 symbol clocks, same in every mode and across swaps | 8 (`bench_latency_cycles`) in every bench run, RTL and final netlist | `signoff-1`, 265e534 |
-| throughput | one symbol per clock | 1000 decisions per 1000 cycles (`bench_symbols_per_kcycle`), which the mode table turns into 265.0 Mb/s of payload in mode 7 | `signoff-1`, 265e534 |
-| modes | func and 20 MHz shift, full scan, clock gating | both modes timed; 8 chains (7 of 773 to 775 sym_clk flops, 66 sys_clk flops) shift through in the gate-level scan simulation; 4 clock gates | `signoff-1`, 265e534 |
-| cell list | zero off-list instances at every stage | zero at every stage from synthesis to the routed database | `signoff-1`, 265e534 |
-| size | about 37,000 cells (estimate), `FFE_TAPS` 12 to 20 | 63,235 cells synthesized at `FFE_TAPS` = 12, the six SRAMs included; planned size 64,611 cells from trial synthesis, sign-off ceiling 74,000 (twice the estimate); `size` passes | `signoff-1`, 265e534 |
-| outline | 2:1, long axis west to east, 46% starting utilization | core 2910.42 x 1455.20 um, 46.3% at start, 49% routed | `signoff-1`, 265e534 |
-| layers | met1 to met5 | met1 to met5 | `signoff-1`, 265e534 |
-| IR drop | within 3% per rail, each SRAM at 5 mW | 0.19% VDD, 0.18% VSS at the workload's 80.1 mW (tt), fed only at the edge pins on met5; estimates, since the SRAM views are typical only | `signoff-1`, 265e534 |
-| DRC, LVS | the kit's decks, no marker | both pass (SRAMs as the kit's black boxes, density not checked) | `signoff-1`, 265e534 |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical, clocks and antenna misses, listed in `signoff/pending`; crossings failed on that commit's configuration and pass with the entries now committed | `signoff-1`, 265e534 |
+| symbol clock | 80 MHz (12.5 ns) at ss_100C_1v60, 0.33 ns setup uncertainty, 5% OCV | routed, before the ECO: setup -0.336 ns on 23 DFE endpoints (sign-off's extraction); after the ECO stage of the run before it: -1.844 ns on 595 endpoints, from the ECO's own repeaters | `close-2`, f782097; `close-1`, 2a1e6d5 |
+| system clock | 50 MHz (20 ns) | met in both modes | `close-1`, 2a1e6d5 |
+| hold | 50 ps uncertainty, at ss and ff | met, +0.052 ns at ff after the ECO stage | `close-1`, 2a1e6d5 |
+| port budgets | rx 5.0 ns in, dec 4.4 ns out, cfg 10 ns each way, from the mean clock arrival | met (`sdc`, `constrained`, `slack` items of the ports pass); port registers within 0.214 ns of the mean arrival at ss | `close-1`, 2a1e6d5 |
+| latency | at most 8 symbol clocks, same in every mode and across swaps | 8 (`bench_latency_cycles`) in every bench run, RTL and final netlist | `close-1`, 2a1e6d5 |
+| throughput | one symbol per clock | 1000 decisions per 1000 cycles (`bench_symbols_per_kcycle`), which the mode table turns into 265.0 Mb/s of payload in mode 7 | `close-1`, 2a1e6d5 |
+| modes | func and 20 MHz shift, full scan, clock gating | both modes timed; 8 chains shift through in the gate-level scan simulation of the final netlist; 4 clock gates | `close-1`, 2a1e6d5 |
+| cell list | zero off-list instances at every stage | zero at every stage from synthesis to the ECO's routed database | `close-1`, 2a1e6d5 |
+| size | about 37,000 cells (estimate), `FFE_TAPS` 12 to 20 | 64,373 cells synthesized at `FFE_TAPS` = 12 (sign-off's count, without the six SRAMs); planned size 64,611 cells from trial synthesis, sign-off ceiling 74,000 (twice the estimate); `size` passes | `close-1`, 2a1e6d5 |
+| outline | 2:1, long axis west to east, 46% starting utilization | die 2930.66 x 1487.84 um (4,360,353 um2, within the 4,365,000 goal), core 2910.42 x 1455.20 um, 46.5% at start, 50% routed | `close-1`, 2a1e6d5 |
+| layers | met1 to met5 | met1 to met5 | `close-1`, 2a1e6d5 |
+| IR drop | within 3% per rail, each SRAM at 5 mW | 0.19% VDD, 0.18% VSS at the workload's 80.6 mW (tt), fed only at the edge pins on met5; estimates, since the SRAM views are typical only | `close-1`, 2a1e6d5 |
+| DRC, LVS | the kit's decks, no marker | both pass (SRAMs as the kit's black boxes, density not checked) | `close-1`, 2a1e6d5 |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack (setup) and electrical (slew at ss) fail, listed in `signoff/pending`; the hand-off views are not committed yet (`rebuilt` open) | `close-1`, 2a1e6d5 |
 
 ## Running it
 
@@ -64,7 +70,9 @@ The whole sign-off, which takes hours and runs outside CI:
     make signoff
 
 It rebuilds from the checkout through clock tree, routing, fill and GDS
-(`make finish`), writes the hand-off views to `build/views` (`make views`: GDS,
+(`make finish`), extracts the routed design with the sign-off command
+(`make extract`), repairs it on that extraction in the post-route ECO stage
+(`make eco`, at most two antenna rounds), writes the hand-off views to `build/views` (`make views`: GDS,
 LEF, Liberty at ss, tt and ff, the SDC of each sign-off mode, netlist, SPEF),
 runs `signoff run signoff/bluetail_eq.toml --record` in both modes at both corners,
 and then the project's own checks: the cell list on every stage's netlist
@@ -95,6 +103,7 @@ time), and Python 3 with NumPy for the model.
 | `doc/interface.rst` | ports, packets, registers, RAM windows and the outcome of meeting requests |
 | `doc/floorplan.rst` | floorplan, power grid and clock structure with the derived sizes |
 | `doc/area.rst` | the cell list's area cost at trial synthesis and the outline |
+| `doc/integration.rst` | how chip integration places, connects, clocks and tests the block |
 | `doc/design_review.rst` | the plan's review and the test or run that covers each finding |
 | `rtl/` | the SystemVerilog, one module per file |
 | `tb/` | the self-checking testbench |
