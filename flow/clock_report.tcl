@@ -15,16 +15,8 @@ if {$corner ni {ss_100C_1v60 ff_n40C_1v95}} {
 }
 
 # Libraries and design
-# Only one corner is loaded, because with several the timer mixes their latencies.
-read_liberty $repo/build/cell_list/lib/sky130_fd_sc_hd__$corner.lib
-set sram_libs [glob -nocomplain $repo/build/flow/sram_views/*.lib]
-if {[llength $sram_libs] != 3} {
-  error "clock_report: expected three SRAM views in build/flow/sram_views, found [llength $sram_libs]"
-}
-foreach lib $sram_libs {
-  read_liberty $lib
-}
-read_db $odb
+source $repo/flow/read_corner.tcl
+read_corner_design $repo $corner $odb clock_report
 
 # Parasitics
 # A routed database comes with its SPEF beside it. Without one the wires are estimated from placement.

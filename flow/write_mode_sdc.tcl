@@ -12,15 +12,8 @@ if {$mode ni {func shift}} {
 # Only the slow corner is loaded, as sign-off reads the SDC in one session per corner. With a
 # tree, the port delays refer to the register nearest the mean clock arrival at ss, and
 # sign-off's ff session may pick another register.
-read_liberty $repo/build/cell_list/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
-set sram_libs [glob -nocomplain $repo/build/flow/sram_views/*.lib]
-if {[llength $sram_libs] != 3} {
-  error "write_mode_sdc: expected three SRAM views in build/flow/sram_views, found [llength $sram_libs]"
-}
-foreach lib $sram_libs {
-  read_liberty $lib
-}
-read_db $odb
+source $repo/flow/read_corner.tcl
+read_corner_design $repo ss_100C_1v60 $odb write_mode_sdc
 
 # Parasitics
 set spef [file rootname $odb].spef
