@@ -259,5 +259,9 @@ registers that launch its inputs at ss (0.113 ns before to 0.074 ns after at
 ff), and within -0.187 to +0.177 ns of its read registers, far inside the
 4.9 ns of the half-cycle read path.
 
+``make views`` then wrote the LEF, Liberty at ss, tt and ff (each in a
+session of its own) and the SDC of both modes from the ECO's database in 3
+minutes; they are not committed, since the design does not pass yet.
+
 Not run on this run: the damaged copies by their make targets (the faults
-check planted them instead), ``make views``.
+check planted them instead).
