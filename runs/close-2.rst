@@ -50,3 +50,24 @@ So before any ECO the current RTL is 0.34 ns short at ss on 23 DFE endpoints,
 with the slew at the antenna diodes and one clock pin left. These are the
 starting point of the next run, together with the two findings of
 ``close-1``: the stage-5 crossing and the ECO's repair after legalization.
+
+A try at the ECO's repair on this database
+------------------------------------------
+
+The ECO stage of ``close-1`` timed the nets that its ``repair_design`` made
+with no wire at all (``EST-0027 no estimated parasitics. Using wire load
+models``), which is how two ``buf_2`` repeaters came to drive 186 and 162 fF.
+We tried, on this run's routed database and sign-off's extraction of it,
+estimating every net from placement and reading the extraction again over
+it before each timing repair, so that new nets keep an estimate. The ECO read
+the routed design exactly as sign-off did (-0.336 ns setup, +0.039 ns hold at
+ff, 477 slew pins), and its setup repair went from -0.336 to -0.190 ns in 70
+iterations, then stopped::
+
+    [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+so re-estimating under an open incremental global route breaks the router's
+own bookkeeping. The committed ECO stage is unchanged. The next try
+estimates the new nets before ``global_route -start_incremental`` is opened,
+or repairs them in a second incremental round after their global routes
+exist.
