@@ -67,7 +67,19 @@ iterations, then stopped::
     [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
 
 so re-estimating under an open incremental global route breaks the router's
-own bookkeeping. The committed ECO stage is unchanged. The next try
-estimates the new nets before ``global_route -start_incremental`` is opened,
-or repairs them in a second incremental round after their global routes
-exist.
+own bookkeeping.
+
+A second try closed the incremental route after ``repair_design``
+(``global_route -end_incremental``), estimated every net from the global
+routes, read the extraction again over them and opened a new incremental
+route for the timing repair. The setup repair then reached -0.106 ns in 41
+iterations and stopped on the global routes of one net::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin '_087151_/Y'
+      and net '_033356_' at grid (431250, 507150): found route to 2 pins, expected 3
+
+The committed ECO stage is unchanged. Both tries show that the repair itself
+can reach about -0.1 ns on this database once it sees the new nets' wires;
+what is left is to give it those wires without leaving the router's state
+inconsistent, for example by placement estimates for every net and no
+incremental route open during the timing repair.
