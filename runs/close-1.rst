@@ -196,6 +196,14 @@ on them::
     1.586  16.837 ^ wire27613/X (buf_2)   162.47 fF, slew 1.238
                 17.028 ^ u_dfe.stage5_q[14]/D   slack -1.844
 
+At ff the worst hold path met by 52 ps (``timing/func/ff_n40C_1v95/hold.rpt``)::
+
+    Startpoint: u_ffe.product[1][59]$_DFF_P_
+    Endpoint: u_ctrl.capture_data0[0]$_DFF_P_
+                   1.5123   data arrival time
+       -0.1170    1.4602   library hold time
+                   0.0521   slack (MET)
+
 Two things follow. The DFE's stage-5 sum registers sit at the east end, so
 the stage-5 path carries the band crossing; placed beside the FFE, they
 would leave the crossing to stage 6, which has about 5 ns to spare. And the
