@@ -198,8 +198,8 @@ on them::
 
 At ff the worst hold path met by 52 ps (``timing/func/ff_n40C_1v95/hold.rpt``)::
 
-    Startpoint: u_ffe.product[1][59]$_DFF_P_
-    Endpoint: u_ctrl.capture_data0[0]$_DFF_P_
+    Startpoint: u_dfe.tag3[6]$_DFF_PN0_
+    Endpoint: u_lms.g_ffe[3].u_tap.committed[12]$_DFFE_PN0P_
                    1.5123   data arrival time
        -0.1170    1.4602   library hold time
                    0.0521   slack (MET)
