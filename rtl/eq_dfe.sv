@@ -546,10 +546,14 @@ module eq_dfe #(
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 7: decision m-1 picks the candidate, which is completed, folded and
-  // sliced, and the feedback of symbol m is formed for the decision register.
-  // The carry into bit 11 and the slicer follow the select rather than each
-  // candidate adder because stage 6 has the longer half of the loop.
+  // Stage 7: each registered candidate is completed, folded and sliced, decision
+  // m-1 picks one of the 17 results, and the feedback of symbol m is formed for
+  // the decision register. The carry into bit 11 and the slicer are in this
+  // stage rather than in each candidate adder because stage 6 has the longer
+  // half of the loop. They depend on registers only, so they run for every
+  // candidate beside the decision register rather than after its select: the
+  // loop from the select to the tap-2 and tap-3 table read was 0.34 ns short at
+  // ss_100C_1v60 after routing with the slicer behind the select.
   // ---------------------------------------------------------------------------
 
   // The range check arrives last, so the values for both of its outcomes are
@@ -570,11 +574,20 @@ module eq_dfe #(
     return take_y ? {level_in, y_mid} : {level_sat, soft_sat};
   endfunction
 
-  logic [11:0] pick_y;
-  logic        pick_carry;
-  logic [5:0]  pick_high;
-  logic        pick_in_range;
-  logic        pick_negative;
+  // One candidate's carry into bit 11, range flag and slice
+  function automatic logic [11:0] complete(input logic [11:0] y, input logic carry,
+                                           input logic saturate, input logic saturate_negative,
+                                           input tag_t tag);
+    logic [5:0] high;
+    logic       in_range;
+    logic       negative;
+    high     = y[11:6] + 6'(carry);
+    in_range = !saturate && high[5:1] == {5{high[5]}};
+    negative = saturate ? saturate_negative : high[5];
+    return slice(in_range, negative, {high[1:0], y[5:0]}, tag);
+  endfunction
+
+  logic [11:0] cand_pick [17];
   logic [11:0] pick;
   logic [3:0]  pick_j;
   logic [3:0]  next_j;
@@ -589,16 +602,15 @@ module eq_dfe #(
   logic        next_term_cin [2:3];
 
   always_comb begin
-    pick_y     = '0;
-    pick_carry = 1'b0;
+    // fb_sel has one bit set, or none after reset, when the pick is that of
+    // a zero candidate.
     for (int k = 0; k < 17; k++) begin
-      pick_y     = pick_y | ({12{fb_sel[k]}} & cand_q[k]);
-      pick_carry = pick_carry | (fb_sel[k] & cand_carry_q[k]);
+      cand_pick[k] = complete(cand_q[k], cand_carry_q[k], saturate_q, saturate_negative_q, tag6);
     end
-    pick_high     = pick_y[11:6] + 6'(pick_carry);
-    pick_in_range = !saturate_q && pick_high[5:1] == {5{pick_high[5]}};
-    pick_negative = saturate_q ? saturate_negative_q : pick_high[5];
-    pick          = slice(pick_in_range, pick_negative, {pick_high[1:0], pick_y[5:0]}, tag6);
+    pick = {12{fb_sel == '0}} & complete('0, 1'b0, saturate_q, saturate_negative_q, tag6);
+    for (int k = 0; k < 17; k++) begin
+      pick = pick | ({12{fb_sel[k]}} & cand_pick[k]);
+    end
 
     pick_j       = pick[11:8];
     next_j       = (tag6.seg == SEG_S1) ? {3'b000, tag6.s1_bit} : pick_j;
