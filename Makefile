@@ -106,7 +106,10 @@ eco:
 # several corners loaded the fast model gets the slow clock-to-output. Every
 # view starts with a line naming the stage it was written from, and
 # views-commit copies them to views/ only from 6_final. VIEWS_SOURCE names
-# another stage of FINAL_VARIANT for a trial of the mechanics.
+# another stage of FINAL_VARIANT for a trial of the mechanics. The timing
+# models come from a copy of the stage's SDC without set_driving_cell, since
+# the tool counts the driving cell into every arc of the model, and the chip
+# puts its own driver on each input.
 VIEWS := build/views
 VIEWS_SOURCE ?= 6_final
 VIEWS_LOGS := build/flow/logs/sky130hd/bluetail_eq/$(FINAL_VARIANT)
@@ -121,9 +124,12 @@ views: views-abstract views-sdc
 views-abstract: cell-list
 	test -f $(FINAL)/$(VIEWS_SOURCE).odb
 	mkdir -p $(VIEWS)
+	ln -sfn $(VIEWS_SOURCE).odb $(FINAL)/$(VIEWS_SOURCE)_model.odb
+	if [ -f $(FINAL)/$(VIEWS_SOURCE).spef ]; then ln -sfn $(VIEWS_SOURCE).spef $(FINAL)/$(VIEWS_SOURCE)_model.spef; fi
+	grep -v '^set_driving_cell ' $(FINAL)/$(VIEWS_SOURCE).sdc > $(FINAL)/$(VIEWS_SOURCE)_model.sdc
 	for pair in $(VIEW_CORNERS); do \
 	  corner=$${pair%%:*}; name=$${pair#*:}; \
-	  $(ORFS) FLOW_VARIANT=$(FINAL_VARIANT) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=$(VIEWS_SOURCE) || exit 1; \
+	  $(ORFS) FLOW_VARIANT=$(FINAL_VARIANT) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=$(VIEWS_SOURCE)_model || exit 1; \
 	  { echo "/* $(VIEW_ORIGIN) */"; sed "s/^library (bluetail_eq)/library (bluetail_eq_$$name)/" $(FINAL)/bluetail_eq_$$corner.lib; } > $(VIEWS)/bluetail_eq_$$name.lib || exit 1; \
 	done
 	{ echo "# $(VIEW_ORIGIN)"; cat $(FINAL)/bluetail_eq.lef; } > $(VIEWS)/bluetail_eq.lef
