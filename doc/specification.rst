@@ -239,13 +239,13 @@ Pipeline and latency
    * - 4
      - adder tree, ``FFE_TAPS`` products to ``FFE_TAPS / 4`` sums
    * - 5
-     - ``F`` minus the terms of taps 3 to 8
+     - ``F`` minus the terms of taps 4 to 8
    * - 6
-     - tap-2 term subtracted, then 17 first-tap candidates, each added in a
-       low and a high half with the carry between them kept apart
+     - tap-3 and tap-2 terms subtracted, then 17 first-tap candidates, each
+       added in a low and a high half with the carry between them kept apart
    * - 7
-     - decision select, then the carry, fold and slice of the chosen
-       candidate (the loop register)
+     - the carry, fold and slice of every candidate, then the decision select
+       (the loop register)
    * - 8
      - east port register
 
@@ -260,29 +260,39 @@ DFE loops
 
 Taps 3 to 8 are in transposed form. When decision ``a_n`` is made, the term
 ``T(b_i, a_n)`` joins a chain of partial sums that reaches stage 5 of symbol
-``n + i``. A decided level is one of at most 16 values, so taps 1 to 3 read the
-terms of decided symbols from tables of ``T(b_i, level)``, which their
+``n + i``. The tap-3 term is the exception. It is read from its table like
+the terms of taps 1 and 2, and joins in stage 6 rather than stage 5 from a
+register that holds it one more cycle, so that every input of the stage-5 sum
+comes from the FFE's side of the die and the die is crossed in stage 6, which
+has time to spare. A decided level is one of at most 16 values, so taps 1
+to 3 read the terms of decided symbols from tables of ``T(b_i, level)``, which their
 multipliers rebuild from the live coefficients after every swap and mode
 change. Taps 4 to 8 multiply the decided level a cycle later, since their
 partial sums have a cycle to spare. The terms of known symbols are formed
 several cycles ahead from the local pilot generator, by the same multipliers.
 
 Stage 6 holds the first loop. The term ``T(b_2, a_(m-2))``, read from its
-table as decision ``a_(m-2)`` was registered, enters a carry-save add with the
-16 first-tap offsets ``-T(b_1, level)`` and the known-symbol offset. Each of
-the 17 candidates is then added in two halves side by side, and the carry
-from bit 10 into bit 11 is registered beside them. Stage 7 holds the second
-loop: decision ``a_(m-1)`` selects one of the 17 candidates, whose carry is
-added before it is folded and sliced into the decision register. Doing the
-carry, fold and slice once after the select, rather than 17 times before it,
-moves about 3 ns from stage 6 into stage 7.
+table as decision ``a_(m-2)`` was registered, and the tap-3 term enter a
+carry-save add with the stage-5 value that all candidates share, and a second
+one with the 16 first-tap offsets ``-T(b_1, level)`` and the known-symbol
+offset. Each of the 17 candidates is then added in two halves side by side,
+and the carry from bit 10 into bit 11 is registered beside them. The
+saturation flag comes from the stage-5 value with the tap-3 term added in
+full. Stage 7 holds the second loop. Each registered candidate gets its carry,
+fold and slice, which depend on registers only, and decision ``a_(m-1)`` then
+selects one of the 17 results into the decision register. Doing the carry,
+fold and slice in stage 7 rather than in the candidate adders moves about
+3 ns out of stage 6, and doing them ahead of the select keeps them off the
+loop.
 
 At ss_100C_1v60 with the clock's 0.33 ns setup uncertainty, a flop's 0.45 ns
 clock-to-output and 0.15 ns setup, each loop has about 11.6 ns of logic. We
-budget stage 6 at 7 ns (a carry-save add and a 12-bit carry chain) and stage 7
-at 10 ns (a 17:1 select of 13 bits, a 6-bit increment, the range flag, the fold
-and clamp, and the table read of taps 2 and 3). Synthesis at zero wire gives
-7.3 ns and 10.2 ns, which leaves room for wire and repair.
+budget stage 6 at 8 ns (two carry-save adds and a 12-bit carry chain) and the
+loop of stage 7 at 8 ns (a 17:1 select of 12 bits, the decode of the level
+and the table read of taps 2 and 3). With the increment, range flag, fold and
+clamp behind the select, synthesis at zero wire gave 10.2 ns for stage 7, and
+close-2 missed by 0.34 ns after routing, which is why they now run ahead of
+it.
 
 Coefficient hand-over and swap
 ------------------------------

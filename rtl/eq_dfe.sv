@@ -449,16 +449,20 @@ module eq_dfe #(
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 5: F = (sum of group sums) >>> 3, less taps 3 to 8
+  // Stage 5: F = (sum of group sums) >>> 3, less taps 4 to 8
+  // The tap-3 term joins in stage 6, so that every input of this sum comes
+  // from the FFE's side of the band and the band is crossed in stage 6, which
+  // has time to spare. In close-2 the tap-3 term drew its register between the
+  // first-tap loop and this sum, which both missed setup at ss_100C_1v60 after
+  // routing (-0.34 and -0.25 ns). The low three bits of the tap-3 term are zero
+  // here, so adding it after the shift gives the same value.
   // ---------------------------------------------------------------------------
 
   logic [24:0] stage5_sum;
   logic [21:0] stage5_q;
 
   always_comb begin
-    stage5_sum = {{8{term_val[3][13]}}, term_val[3], 3'b000}
-               + {21'd0, term_cin[3], 3'b000}
-               + {{8{prod_val[4][13]}}, prod_val[4], 3'b000}
+    stage5_sum = {{8{prod_val[4][13]}}, prod_val[4], 3'b000}
                + {21'd0, prod_cin[4], 3'b000}
                + {{5{chain[5][16]}}, chain[5], 3'b000};
     for (int g = 0; g < GROUPS; g++) begin
@@ -468,6 +472,20 @@ module eq_dfe #(
 
   always_ff @(posedge clk) begin
     stage5_q <= stage5_sum[24:3];
+  end
+
+  // the tap-3 term of symbol m, a cycle after it was read for stage 5
+  logic [13:0] term3_q;
+  logic        term3_cin_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      term3_q     <= '0;
+      term3_cin_q <= 1'b0;
+    end else begin
+      term3_q     <= term_val[3];
+      term3_cin_q <= term_cin[3];
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -501,12 +519,17 @@ module eq_dfe #(
     end
   end
 
-  // One carry-save layer, then per candidate a low and a high carry-propagate
+  // A carry-save layer shared by all candidates (stage 5, tap 3, tap 2), one
+  // more per candidate, then per candidate a low and a high carry-propagate
   // add side by side. The carry out of the low half is added to the high half
   // after the select in stage 7, and after the register for the error
   // measurement, so meas_y comes from an incrementer rather than a flop.
-  logic        stage5_out;
+  logic [21:0] term3_ext;
   logic [21:0] tap2_ext;
+  logic [21:0] stage5_full;
+  logic        stage5_out;
+  logic [21:0] shared_sum;
+  logic [21:0] shared_carry;
   logic [21:0] cand_ext   [17];
   logic [21:0] save_sum   [17];
   logic [21:0] save_carry [17];
@@ -514,12 +537,19 @@ module eq_dfe #(
   logic [10:0] cand_high  [17];
 
   always_comb begin
-    stage5_out = stage5_q[21:15] != {7{stage5_q[21]}};
-    tap2_ext   = 22'($signed(term_val[2]));
+    term3_ext    = 22'($signed(term3_q));
+    tap2_ext     = 22'($signed(term_val[2]));
+    // the stage-5 value with tap 3, as stage 5 formed it before (saturation)
+    stage5_full  = stage5_q + term3_ext + 22'(term3_cin_q);
+    stage5_out   = stage5_full[21:15] != {7{stage5_full[21]}};
+    // the tap-3 carry-in takes the free low bit of the carry word
+    shared_sum   = stage5_q ^ term3_ext ^ tap2_ext;
+    shared_carry = {(stage5_q[20:0] & term3_ext[20:0]) | (stage5_q[20:0] & tap2_ext[20:0])
+                    | (term3_ext[20:0] & tap2_ext[20:0]), term3_cin_q};
     for (int j = 0; j < 17; j++) begin
       cand_ext[j]   = 22'($signed(cand_val[j]));
-      save_sum[j]   = stage5_q ^ tap2_ext ^ cand_ext[j];
-      save_carry[j] = (stage5_q & tap2_ext) | (stage5_q & cand_ext[j]) | (tap2_ext & cand_ext[j]);
+      save_sum[j]   = shared_sum ^ shared_carry ^ cand_ext[j];
+      save_carry[j] = (shared_sum & shared_carry) | (shared_sum & cand_ext[j]) | (shared_carry & cand_ext[j]);
       cand_low[j]   = {1'b0, save_sum[j][10:0], 1'b1} + {1'b0, save_carry[j][9:0], term_cin[2], cand_cin[j]};
       cand_high[j]  = save_sum[j][21:11] + save_carry[j][20:10];
     end
@@ -539,7 +569,7 @@ module eq_dfe #(
       cand_carry_q[j] <= cand_low[j][12];
     end
     saturate_q          <= stage5_out;
-    saturate_negative_q <= stage5_q[21];
+    saturate_negative_q <= stage5_full[21];
     known_high_q        <= cand_high[16];
     known_low_q         <= cand_low[16][11:1];
     known_carry_q       <= cand_low[16][12];
