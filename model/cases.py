@@ -49,7 +49,7 @@ TIMED_GAP = 14
 class Case:
     def __init__(self, name, notes, payload_len=SHORT_P, response=MODERATE, gain=0.45,
                  noise=1.5, seed=1, blocks=4.0, lengths=None, slips=None, blank_s1=(),
-                 disturbances=(), inversions=(), gaps=(), write_length=True):
+                 disturbances=(), inversions=(), gaps=(), changes=(), write_length=True):
         self.name = name
         self.notes = notes
         self.payload_len = payload_len
@@ -63,6 +63,7 @@ class Case:
         self.disturbances = list(disturbances)
         self.inversions = list(inversions)
         self.gaps = list(gaps)
+        self.changes = list(changes)
         self.events = []
         self.host = True
         self.host_mode = 0
@@ -170,7 +171,7 @@ def run(case, write_delay=WRITE_DELAY, read_delay=READ_DELAY, ffe_taps=rx.FFE_TA
     transmitter = lf.Transmitter(case.seed, case.payload_len, payload_state, case.lengths,
                                  case.slips, case.blank_s1)
     channel = Channel(case.response, case.gain, case.noise, case.seed, case.disturbances,
-                      case.inversions)
+                      case.inversions, case.changes)
 
     actions = {}
     reads = []

@@ -12,22 +12,29 @@ class Channel:
     deviation noise (in LSB), rounded and saturated to 8 bits. disturbances
     is a list of (first_line, last_line, gain_scale, noise) that replace the
     gain scale and noise on those lines. inversions holds (line, phase) pairs
-    whose sample has its sign turned after the ADC.
+    whose sample has its sign turned after the ADC. changes holds
+    (first_line, response, gain) triples that replace the response and gain
+    from that line on, as for another line plugged in.
     """
 
-    def __init__(self, response, gain, noise, seed, disturbances=(), inversions=()):
-        self.even = list(response[0::2])
-        self.odd = list(response[1::2])
-        self.length = max(len(self.even), len(self.odd))
-        self.even += [0.0] * (self.length - len(self.even))
-        self.odd += [0.0] * (self.length - len(self.odd))
+    def __init__(self, response, gain, noise, seed, disturbances=(), inversions=(), changes=()):
+        self.even, self.odd = self.phases(response)
         self.gain = gain
+        self.changes = [(first, self.phases(other), other_gain) for first, other, other_gain in sorted(changes)]
+        self.length = max([len(self.even)] + [len(even) for _, (even, _), _ in self.changes])
         self.noise = noise
         self.disturbances = list(disturbances)
         self.inversions = set(inversions)
         self.rng = numpy.random.default_rng(seed)
         self.normal = []
         self.history = [0.0] * self.length
+
+    @staticmethod
+    def phases(response):
+        even = list(response[0::2])
+        odd = list(response[1::2])
+        length = max(len(even), len(odd))
+        return even + [0.0] * (length - len(even)), odd + [0.0] * (length - len(odd))
 
     def _gauss(self):
         if not self.normal:
@@ -42,6 +49,8 @@ class Channel:
 
     def pair(self, line, symbol):
         self.history = [symbol] + self.history[:-1]
+        while self.changes and self.changes[0][0] <= line:
+            _, (self.even, self.odd), self.gain = self.changes.pop(0)
         gain = self.gain
         noise = self.noise
         for first, last, scale, level in self.disturbances:

@@ -90,6 +90,10 @@ S1_WINDOW_CLOSE = 147
 SWAP_POSITION = 8
 STATUS_HELD = 1 << 13
 
+# stage-5 values beyond which the DFE saturates its candidates
+STAGE5_MIN = -(1 << 15)
+STAGE5_MAX = (1 << 15) - 1
+
 S1_PATTERN = 0
 for _i in range(128):
     S1_PATTERN |= lf.S1_BITS[127 - _i] << _i
@@ -445,10 +449,9 @@ class Receiver:
         total = 0
         for c, x in zip(live, self.delay):
             total += c * x
-        y = total >> 3
         feedback = self.feedback
-        for i in range(8):
-            y -= t_term(live[ffe + i], feedback[i])
+        terms = [t_term(live[ffe + i], feedback[i]) for i in range(8)]
+        y = (total >> 3) - sum(terms)
         assert -(1 << 21) <= y < (1 << 21)
 
         if not tag[LOCKED]:
@@ -456,6 +459,13 @@ class Receiver:
             return 0
 
         segment = tag[SEGMENT]
+
+        # stage-5 values out of bounds, without and with the tap-3 term
+        stage5 = (total >> 3) - sum(terms[3:])
+        stage5_full = stage5 - terms[2]
+        if not (STAGE5_MIN <= stage5 <= STAGE5_MAX and STAGE5_MIN <= stage5_full <= STAGE5_MAX):
+            self.log.append((cycle, "stage 5", (segment, stage5, stage5_full, y)))
+
         flags = int(tag[BLOCK_START]) | segment << 1 | int(self.untrained) << 5
         if segment == lf.PAYLOAD_SEGMENT:
             level, soft, a = slice_payload(y, self.blk_mode, self.precoding)
