@@ -20,6 +20,7 @@ READ_STABLE = 200
 
 MODERATE = (0.1, 0.4, 1.0, 0.7, 0.3, 0.12, 0.05, 0.02)
 STRONG_POST = (0.02, 0.25, 1.0, 0.8, 0.55, 0.38, 0.2, 0.12, 0.06, 0.03)
+THIRD_POST = (0.05, 0.3, 1.0, 0.4, 0.1, 0.05, 0.0, 0.2, 0.6, 0.3, 0.1)
 SHORT_P = 512
 LEAD_IN = 200
 
@@ -482,13 +483,59 @@ def workload():
 
 @case
 def dfe_isi():
-    current = Case("dfe_isi", "strong post-cursor ISI without precoding, mode 1 then forced 8-PAM mode 5",
-                   response=STRONG_POST, gain=0.3, noise=1.0, seed=12, blocks=5.0)
+    current = Case("dfe_isi", "strong post-cursor ISI without precoding, mode 1 then forced 8-PAM mode 5, "
+                   "then a weak line (gain 0.07) with a strong third post-cursor whose loud periods take "
+                   "the stage-5 value beyond +/-32768 with and without the tap-3 term",
+                   response=STRONG_POST, gain=0.3, noise=1.0, seed=12, blocks=9.0)
     current.length += 400
     at_start(current, (rx.TRAIN_EPOCHS, 1), (rx.HYSTERESIS, 1))
     current.write(current.line(2, 9000), rx.CONTROL, 0x0057)
     current.read(current.line(4, 9000), rx.COEF + rx.FFE_TAPS)
     current.read(current.line(4, 9300), rx.ERROR_POWER)
+
+    # From block 5 the trainer follows a weak line with MU_FFE=0, and rollback is off, since it
+    # would restore the strong line's set. By block 8 the FFE taps add up to about 24, so a
+    # period received 11 to 60 times louder takes the stage-5 value far beyond its bounds. Each
+    # burst runs from the header to the guard of the next chunk and stops before its capture, so
+    # the S2 chunks, training and verdicts stay those of the weak line.
+    current.changes.append((current.line(5), THIRD_POST, 0.07))
+    current.write(current.line(5, 9000), rx.CONTROL, 0x0055)
+    current.write(current.line(5, 9300), rx.MU_FFE, 0)
+    unit = 160 + SHORT_P
+    scales = (11, 12, 13, 26, 27, 28, 29, 30, 31, 32, 33, 34, 60)
+    for period, scale in zip(range(1, 27, 2), scales):
+        current.disturbances.append((current.line(8, period * unit + 16),
+                                     current.line(8, (period + 1) * unit + 3), scale, 1.0))
+
+    def aim(result):
+        values = [value for cycle, kind, value in result["receiver"].log if kind == "stage 5"]
+        if any(segment == lf.S2_SEGMENT for segment, _, _, _ in values):
+            raise CaseError("stage-5 value out of bounds on an S2 symbol")
+
+        def inside(value):
+            return rx.STAGE5_MIN <= value <= rx.STAGE5_MAX
+
+        # Beyond +/-65536 the 17 bits that a DFE candidate keeps give the wrong sign.
+        aims = {
+            "a stage-5 value above the bound": lambda s, f, y: f > rx.STAGE5_MAX,
+            "a stage-5 value below the bound": lambda s, f, y: f < rx.STAGE5_MIN,
+            "Y above 65535": lambda s, f, y: y > 65535,
+            "Y below -65536": lambda s, f, y: y < -65536,
+            "tap 3 carrying the value above": lambda s, f, y: inside(s) and f > rx.STAGE5_MAX,
+            "tap 3 carrying the value below": lambda s, f, y: inside(s) and f < rx.STAGE5_MIN,
+            "tap 3 bringing the value back from above": lambda s, f, y: s > rx.STAGE5_MAX and inside(f),
+            "tap 3 bringing the value back from below": lambda s, f, y: s < rx.STAGE5_MIN and inside(f),
+        }
+        for text, test in aims.items():
+            count = sum(1 for _, stage5, full, y in values if test(stage5, full, y))
+            if count < 10:
+                raise CaseError("%d symbols with %s" % (count, text))
+        for segment, name in ((lf.PAYLOAD_SEGMENT, "payload"), (lf.HEADER_SEGMENT, "header"),
+                              (lf.GUARD_SEGMENT, "guard")):
+            if not any(value[0] == segment and not inside(value[2]) for value in values):
+                raise CaseError("no %s symbol with a stage-5 value out of bounds" % name)
+
+    current.check(aim)
     return current
 
 
