@@ -1,7 +1,7 @@
-// Decision-feedback half of the live equalizer, stages 5 to 8. Taps 3 to 8 are
-// in transposed form and join the FFE sum in stage 5, stage 6 adds the tap-2
-// term of decision m-2 to 17 first-tap candidates, and stage 7 slices the
-// candidate that decision m-1 picks. Taps 1 to 3 read decided terms
+// Decision-feedback half of the live equalizer, stages 5 to 8. Taps 4 to 8 are
+// in transposed form and join the FFE sum in stage 5, stage 6 adds the tap-3
+// and tap-2 terms to 17 first-tap candidates, and stage 7 slices every
+// candidate and keeps the one that decision m-1 picks. Taps 1 to 3 read decided terms
 // from tables that their multipliers rebuild after every swap or mode change,
 // taps 4 to 8 multiply the decided level a cycle later, and the same
 // multipliers form the S2 pilot terms ahead of the loop.
