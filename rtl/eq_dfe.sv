@@ -617,14 +617,76 @@ module eq_dfe #(
     return slice(in_range, negative, {high[1:0], y[5:0]}, tag);
   endfunction
 
-  logic [11:0] cand_pick [17];
+  // Feedback of one candidate: the candidate select, the table entry of taps
+  // 2 and 3 and the negated level for the multipliers of taps 4 to 8
+  typedef struct packed {
+    logic [16:0] sel;
+    logic [18:0] entry;
+    logic [8:0]  value;
+  } feedback_t;
+
+  function automatic feedback_t feedback(input logic [11:0] pick, input tag_t tag,
+                                         input logic [8:0] pilot);
+    feedback_t  result;
+    logic [3:0] level;
+    logic       decided;
+    logic       positive;
+    logic [2:0] index;
+    logic [3:0] entry;
+    level   = (tag.seg == SEG_S1) ? {3'b000, tag.s1_bit} : pick[11:8];
+    decided = tag.fb_class[1];
+
+    // sign, magnitude index and negated value of the level
+    case (tag.level_shift)
+      2'd0: begin
+        positive     = level[3];
+        index        = level[2:0] ^ {3{~level[3]}};
+        result.value = {level[3], ~level[2:0], 5'b10000};
+      end
+      2'd1: begin
+        positive     = level[2];
+        index        = {1'b0, level[1:0] ^ {2{~level[2]}}};
+        result.value = {level[2], ~level[1:0], 6'b100000};
+      end
+      2'd2: begin
+        positive     = level[1];
+        index        = {2'b00, level[0] ^ ~level[1]};
+        result.value = {level[1], ~level[0], 7'b1000000};
+      end
+      default: begin
+        positive     = level[0];
+        index        = 3'd0;
+        result.value = {level[0], 8'b10000000};
+      end
+    endcase
+
+    case (tag.fb_class)
+      FB_HDR:   result.value = level[0] ? 9'h101 : 9'h0ff;
+      FB_KNOWN: result.value = pilot;
+      FB_ZERO:  result.value = 9'h000;
+      default:  ;
+    endcase
+    entry = (tag.fb_class == FB_HDR) ? 4'd8 : {1'b0, index};
+
+    for (int k = 0; k < 16; k++) begin
+      result.sel[k] = decided && level == 4'(k);
+    end
+    result.sel[16] = !decided;
+
+    for (int e = 0; e < 9; e++) begin
+      result.entry[e]   = decided && positive && entry == 4'(e);
+      result.entry[9+e] = decided && !positive && entry == 4'(e);
+    end
+    result.entry[18] = tag.fb_class == FB_KNOWN;
+    return result;
+  endfunction
+
+  logic [11:0] cand_pick     [17];
+  feedback_t   cand_feedback [17];
+  logic [11:0] none_pick;
   logic [11:0] pick;
+  feedback_t   next_feedback;
   logic [3:0]  pick_j;
-  logic [3:0]  next_j;
-  logic        next_pos;
-  logic [2:0]  next_idx;
-  logic [3:0]  next_entry;
-  logic        next_decided;
   logic [8:0]  next_value;
   logic [16:0] next_sel;
   logic [18:0] next_pick;
@@ -632,62 +694,25 @@ module eq_dfe #(
   logic        next_term_cin [2:3];
 
   always_comb begin
-    // fb_sel has one bit set, or none after reset, when the pick is that of
-    // a zero candidate.
+    // Each candidate is completed, sliced and turned into feedback before the
+    // select. fb_sel has one bit set, or none after reset, when the result is
+    // that of a zero candidate.
     for (int k = 0; k < 17; k++) begin
-      cand_pick[k] = complete(cand_q[k], cand_carry_q[k], saturate_q, saturate_negative_q, tag6);
+      cand_pick[k]     = complete(cand_q[k], cand_carry_q[k], saturate_q, saturate_negative_q, tag6);
+      cand_feedback[k] = feedback(cand_pick[k], tag6, pilot4);
     end
-    pick = {12{fb_sel == '0}} & complete('0, 1'b0, saturate_q, saturate_negative_q, tag6);
+    none_pick     = complete('0, 1'b0, saturate_q, saturate_negative_q, tag6);
+    pick          = {12{fb_sel == '0}} & none_pick;
+    next_feedback = {$bits(feedback_t){fb_sel == '0}} & feedback(none_pick, tag6, pilot4);
     for (int k = 0; k < 17; k++) begin
-      pick = pick | ({12{fb_sel[k]}} & cand_pick[k]);
+      pick          = pick | ({12{fb_sel[k]}} & cand_pick[k]);
+      next_feedback = next_feedback | ({$bits(feedback_t){fb_sel[k]}} & cand_feedback[k]);
     end
 
-    pick_j       = pick[11:8];
-    next_j       = (tag6.seg == SEG_S1) ? {3'b000, tag6.s1_bit} : pick_j;
-    next_decided = tag6.fb_class[1];
-
-    // sign, magnitude index and negated value of the level
-    case (tag6.level_shift)
-      2'd0: begin
-        next_pos   = next_j[3];
-        next_idx   = next_j[2:0] ^ {3{~next_j[3]}};
-        next_value = {next_j[3], ~next_j[2:0], 5'b10000};
-      end
-      2'd1: begin
-        next_pos   = next_j[2];
-        next_idx   = {1'b0, next_j[1:0] ^ {2{~next_j[2]}}};
-        next_value = {next_j[2], ~next_j[1:0], 6'b100000};
-      end
-      2'd2: begin
-        next_pos   = next_j[1];
-        next_idx   = {2'b00, next_j[0] ^ ~next_j[1]};
-        next_value = {next_j[1], ~next_j[0], 7'b1000000};
-      end
-      default: begin
-        next_pos   = next_j[0];
-        next_idx   = 3'd0;
-        next_value = {next_j[0], 8'b10000000};
-      end
-    endcase
-
-    case (tag6.fb_class)
-      FB_HDR:   next_value = next_j[0] ? 9'h101 : 9'h0ff;
-      FB_KNOWN: next_value = pilot4;
-      FB_ZERO:  next_value = 9'h000;
-      default:  ;
-    endcase
-    next_entry = (tag6.fb_class == FB_HDR) ? 4'd8 : {1'b0, next_idx};
-
-    for (int k = 0; k < 16; k++) begin
-      next_sel[k] = next_decided && next_j == 4'(k);
-    end
-    next_sel[16] = !next_decided;
-
-    for (int e = 0; e < 9; e++) begin
-      next_pick[e]   = next_decided && next_pos && next_entry == 4'(e);
-      next_pick[9+e] = next_decided && !next_pos && next_entry == 4'(e);
-    end
-    next_pick[18] = tag6.fb_class == FB_KNOWN;
+    pick_j     = pick[11:8];
+    next_sel   = next_feedback.sel;
+    next_pick  = next_feedback.entry;
+    next_value = next_feedback.value;
 
     // table read for taps 2 and 3
     for (int i = 2; i <= 3; i++) begin
