@@ -77,6 +77,54 @@ foreach entry $::sram_clock_pins {
 }
 global_connect
 
+# Registers on branch nets
+# The tree builder can leave a register on a branch net above the leaves
+# (u_ctrl.rollback_busy in close-2, 201 ps of clock slew at tt). Each such
+# register moves to the nearest leaf buffer on that net, so that every
+# register is clocked from a leaf. The builder names its leaf nets
+# clknet_*leaf* and its branch nets clknet_<level>_*.
+set moved 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if { ![string match clknet_* $name] || [string match *leaf* $name] } {
+    continue
+  }
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isInputSignal] && [string match *clkbuf* [[$inst getMaster] getName]] } {
+      lappend buffers $inst
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [[$iterm getMTerm] getName] ne "CLK" || ![string match *df* [[$inst getMaster] getName]] } {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set nearest {}
+    foreach buffer $buffers {
+      set leaf [[$buffer findITerm X] getNet]
+      if { $leaf eq "NULL" || ![string match *leaf* [$leaf getName]] } {
+        continue
+      }
+      lassign [$buffer getLocation] bx by
+      set distance [expr {abs($bx - $x) + abs($by - $y)}]
+      if { $nearest eq {} || $distance < [lindex $nearest 0] } {
+        set nearest [list $distance $leaf]
+      }
+    }
+    if { $nearest eq {} } {
+      utl::warn FLW 924 "[$inst getName] stays on branch net [$net getName], which drives no leaf."
+      continue
+    }
+    $iterm disconnect
+    $iterm connect [lindex $nearest 1]
+    incr moved
+  }
+}
+utl::info FLW 923 "Moved $moved registers from branch nets onto leaf nets."
+
 # Timing repair against the built tree
 # The port budgets count from the mean clock arrival at the registers, which
 # the constraints can only name once the tree exists. They are read again
