@@ -244,8 +244,8 @@ Pipeline and latency
      - tap-3 and tap-2 terms subtracted, then 17 first-tap candidates, each
        added in a low and a high half with the carry between them kept apart
    * - 7
-     - the carry, fold and slice of every candidate, then the decision select
-       (the loop register)
+     - the carry, fold, slice and feedback of every candidate, then the
+       decision select and the table read (the loop register)
    * - 8
      - east port register
 
@@ -279,20 +279,22 @@ offset. Each of the 17 candidates is then added in two halves side by side,
 and the carry from bit 10 into bit 11 is registered beside them. The
 saturation flag comes from the stage-5 value with the tap-3 term added in
 full. Stage 7 holds the second loop. Each registered candidate gets its carry,
-fold and slice, which depend on registers only, and decision ``a_(m-1)`` then
-selects one of the 17 results into the decision register. Doing the carry,
-fold and slice in stage 7 rather than in the candidate adders moves about
-3 ns out of stage 6, and doing them ahead of the select keeps them off the
-loop.
+fold and slice, and its level is decoded into the feedback that it would give
+(the next candidate select, the table entry of taps 2 and 3 and the negated
+level for taps 4 to 8). All of that depends on registers only. Decision
+``a_(m-1)`` then selects one of the 17 results, and the table read of taps 2
+and 3 follows into the decision register. Doing the carry, fold and slice in
+stage 7 rather than in the candidate adders moves about 3 ns out of stage 6,
+and doing them ahead of the select keeps them off the loop.
 
 At ss_100C_1v60 with the clock's 0.33 ns setup uncertainty, a flop's 0.45 ns
 clock-to-output and 0.15 ns setup, each loop has about 11.6 ns of logic. We
-budget stage 6 at 8 ns (two carry-save adds and a 12-bit carry chain) and the
-loop of stage 7 at 8 ns (a 17:1 select of 12 bits, the decode of the level
-and the table read of taps 2 and 3). With the increment, range flag, fold and
-clamp behind the select, synthesis at zero wire gave 10.2 ns for stage 7, and
-close-2 missed by 0.34 ns after routing, which is why they now run ahead of
-it.
+budget stage 6 at 8 ns (two carry-save adds and a 12-bit carry chain) and
+stage 7 at 9 ns (the increment, range flag, fold, clamp and level decode of a
+candidate, a 17:1 select of 57 bits and the table read of taps 2 and 3). With
+all of that behind the select, synthesis at zero wire gave 10.2 ns for
+stage 7, and close-2 missed by 0.34 ns after routing, which is why it now
+runs ahead of it.
 
 Coefficient hand-over and swap
 ------------------------------
