@@ -104,6 +104,15 @@ The records below explain the runs that decided something.
      - 0
      - 0
      - -
+   * - ``trial-2``
+     - b8c7583
+     - trial synthesis only (``flow/area_trials.sh``)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Records
 -------
@@ -141,3 +150,6 @@ Records
   hold's fan-out was found and registered.
 * ``close-2.rst``: the registered compare, routed: -0.336 ns on 23 DFE
   endpoints before any ECO.
+* ``trial-2.rst``: the trial synthesis of the area document on the RTL
+  with the stage-7 candidates completed ahead of the select; 66,164 cells at
+  12 taps, the planned size.
