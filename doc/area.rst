@@ -113,9 +113,10 @@ Synthesis is the ORFS script on Yosys with ``read_slang``, flat, set by
 ``flow/synth.mk``. The stock adder map uses ``fa_1`` and ``ha_1``, which are
 off the list, so ``ADDER_MAP_FILE`` is empty and adders are left to ABC. We
 compared the remaining choices on the full top at ``FFE_TAPS`` = 12 with the
-restricted list. Timing is the worst setup slack at ss_100C_1v60 with the
-functional constraints and no wires, after ``repair_design`` and then after
-``repair_timing`` with a 1.5 ns margin (``flow/trial_timing.tcl``).
+restricted list, last in ``trial-2`` (commit d7cdb49, RTL of b8c7583). Timing
+is the worst setup slack at ss_100C_1v60 with the functional constraints and no
+wires, after ``repair_design`` and then after ``repair_timing`` with a 1.5 ns
+margin (``flow/trial_timing.tcl``).
 
 .. list-table::
    :header-rows: 1
@@ -126,23 +127,26 @@ functional constraints and no wires, after ``repair_design`` and then after
      - slack after repair_design (ns)
      - slack after repair_timing (ns)
    * - ``ABC_AREA`` = 1
-     - 64,611
-     - 600,771
-     - -0.14
-     - 1.47
+     - 66,164
+     - 618,038
+     - -0.25
+     - 1.50
    * - ``ABC_AREA`` = 1, ``SYNTH_ARGS`` = ``-noabc``
-     - 76,100
-     - 692,229
-     - 1.38
-     - 1.91
+     - 78,718
+     - 705,903
+     - 0.80
+     - 1.89
 
 We use ``ABC_AREA`` = 1 (its script maps for delay) with ``SYNTH_ARGS`` empty.
-``-noabc`` bought 0.4 ns for 15% more cell area and 18% more cells. It is the
-fallback if the placed design misses setup in the DFE or the trainer.
+``-noabc`` bought 0.4 ns for 14% more cell area and 19% more cells. It is the
+fallback if the placed design misses setup in the DFE or the trainer. Note
+that the ``ABC_AREA`` = 1 netlist misses by 0.25 ns after ``repair_design``
+alone (worst at ``u_dfe.prod_val``), and ``repair_timing`` recovers it with 43
+buffers.
 
-Earlier trials on ``eq_dfe`` and ``eq_ffe`` alone (``FFE_TAPS`` = 16) showed
-the other choices. ABC's speed script (``ABC_AREA`` = 0) left the DFE 8.5 ns
-short after ``repair_design``. A scratch adder map onto ``fa_2`` and ``ha_2``
+Earlier trials on ``eq_dfe`` and ``eq_ffe`` alone (``FFE_TAPS`` = 16, on
+earlier RTL and not repeated since) showed the other choices. ABC's speed
+script (``ABC_AREA`` = 0) left the DFE 8.5 ns short after ``repair_design``. A scratch adder map onto ``fa_2`` and ``ha_2``
 cut the cells by 30 to 45% but left the DFE 8.7 ns short and the FFE 4.5 ns,
 where ``ABC_AREA`` = 1 met the period in both.
 
@@ -152,10 +156,10 @@ equivalence check and the constraints rely on.
 Trial synthesis
 ---------------
 
-Both trials use the settings above at ``FFE_TAPS`` = 12. The full library is
-the kit's with only the platform's exclusions. Cell areas are the typical
-Liberty's, without taps, and cell counts include buffers and ties but not the
-six macros.
+Both trials use the settings above at ``FFE_TAPS`` = 12 and are from
+``trial-2``, like the unit table below. The full library is the kit's with only
+the platform's exclusions. Cell areas are the typical Liberty's, without taps,
+and cell counts include buffers and ties but not the six macros.
 
 .. list-table::
    :header-rows: 1
@@ -167,15 +171,15 @@ six macros.
      - restricted list area (um2)
      - area change
    * - flat
-     - 66,883
-     - 436,673
-     - 64,611
-     - 600,771
-     - +37.6%
+     - 68,863
+     - 449,556
+     - 66,164
+     - 618,038
+     - +37.5%
 
 The list costs area because every logic cell is at drive 2 or more. It saves
-cells where ABC needed buffers on the full library (2,533 buffers and ties
-against 1,529).
+cells where ABC needed buffers on the full library (2,614 buffers and ties
+against 1,580).
 
 For the cost by unit we ran the same steps with the units kept as hierarchy
 (``flow/synth_units.tcl``). Optimization then stops at the unit boundaries, so
@@ -191,51 +195,51 @@ the totals are 4 to 9% above the flat netlist's.
      - restricted list area (um2)
      - area change
    * - ``u_lms``
-     - 38,695
-     - 228,907
-     - 37,951
-     - 330,047
+     - 38,544
+     - 227,737
+     - 37,554
+     - 328,666
      - +44%
    * - ``u_dfe``
-     - 13,163
-     - 95,643
-     - 13,703
-     - 130,802
-     - +37%
+     - 15,499
+     - 108,062
+     - 15,930
+     - 148,842
+     - +38%
    * - ``u_ffe``
-     - 9,282
-     - 59,440
-     - 9,086
-     - 83,669
+     - 9,472
+     - 59,795
+     - 9,127
+     - 84,222
      - +41%
    * - ``u_ctrl``
-     - 3,680
-     - 27,818
-     - 3,411
-     - 35,518
-     - +28%
+     - 3,775
+     - 29,491
+     - 3,437
+     - 36,600
+     - +24%
    * - ``u_corr``
-     - 3,358
-     - 24,475
-     - 3,442
-     - 32,688
-     - +34%
+     - 3,370
+     - 24,501
+     - 3,489
+     - 33,252
+     - +36%
    * - ``u_snr``
-     - 1,875
-     - 12,414
-     - 1,817
-     - 16,585
-     - +34%
+     - 1,920
+     - 12,462
+     - 1,838
+     - 16,547
+     - +33%
    * - ``u_link``
-     - 379
-     - 4,557
-     - 548
-     - 5,859
-     - +29%
+     - 335
+     - 4,471
+     - 450
+     - 5,318
+     - +19%
    * - SRAM wrappers (6)
-     - 150
+     - 126
      - 2,034
-     - 150
+     - 126
      - 2,094
      - +3%
    * - reset synchronizers (3) and top
@@ -245,10 +249,10 @@ the totals are 4 to 9% above the flat netlist's.
      - 358
      - +35%
    * - total
-     - 70,584
-     - 455,554
-     - 70,119
-     - 637,618
+     - 73,067
+     - 468,820
+     - 71,986
+     - 655,898
      - +40%
 
 FFE_TAPS
@@ -256,15 +260,16 @@ FFE_TAPS
 
 ``FFE_TAPS`` was to be set to come nearest 37,000 cells. Every legal value is
 far above that, and 12 comes nearest, so ``FFE_TAPS`` is 12. A tap costs about
-2,200 cells across the live FFE, the trainer's replica and the coefficient
+2,100 cells across the live FFE, the trainer's replica and the coefficient
 store, twice the estimate.
 
-The planned size is therefore 64,611 cells, the trial synthesis at
-``FFE_TAPS`` = 12. The sign-off ceiling is 74,000 cells, twice the 37,000
-estimate, which is the size that the specification's limits carry. It bounds
-the block and is not a second estimate of it. The sign-off's size check
-compares the synthesized netlist with this figure and allows up to 1.5 times
-it.
+The planned size is therefore 66,164 cells, the flat trial synthesis at
+``FFE_TAPS`` = 12 in ``trial-2`` (66,170 with the six SRAMs, as Yosys counts
+them). The table below is from that run as well. The sign-off ceiling is
+74,000 cells, twice the 37,000 estimate, which is the size that the
+specification's limits carry. It bounds the block and is not a second estimate
+of it. The sign-off's size check compares the synthesized netlist with this
+figure and allows up to 1.5 times it.
 
 .. list-table::
    :header-rows: 1
@@ -275,20 +280,20 @@ it.
      - flops
      - cell area (um2)
    * - 12
-     - 64,611
-     - 1,529
-     - 5,427
-     - 600,771
+     - 66,164
+     - 1,580
+     - 5,499
+     - 618,038
    * - 16
-     - 71,729
-     - 1,731
-     - 6,008
-     - 672,464
+     - 75,163
+     - 1,816
+     - 6,080
+     - 699,822
    * - 20
-     - 82,348
-     - 1,941
-     - 6,588
-     - 764,593
+     - 82,952
+     - 2,043
+     - 6,660
+     - 774,276
 
 Outline
 -------
@@ -306,24 +311,28 @@ cell area ``C`` and the macro area ``M``, the core area ``A`` follows from::
 
    * - item
      - value
-   * - cell area ``C`` at ``FFE_TAPS`` = 12
-     - 600,771 um2
+   * - cell area ``C`` at ``FFE_TAPS`` = 12 (``trial-2``)
+     - 618,038 um2
    * - macro area ``M`` (four 1024x8, one 512x32, one 256x32)
      - 1,288,344 um2
    * - core area ``A``
-     - 4.21 mm2
-   * - core, snapped to 534 rows and the site
-     - 2,904.9 x 1,452.5 um
+     - 4.25 mm2
+   * - core, snapped to 536 rows and the site
+     - 2,915.9 x 1,457.9 um
 
-The tap area then comes to about 49,000 um2. The floorplan document (section
-Outline) sized the core again on a later trial netlist and row by row against
-the global router's grid, which gave 535 rows, 2910.42 x 1455.20 um. That is
-the core of the final figures below.
+The tap area then comes to about 49,500 um2. The floorplan document (section
+Outline) sized the core again on an earlier trial netlist and row by row
+against the global router's grid, which gave 535 rows, 2910.42 x 1455.20 um.
+That is the core of the final figures below. With the cell area of
+``trial-2`` the formula puts it at 46.2% at the start, so the core stays.
 
 Trial runs
 ----------
 
-Every figure above comes from the RTL at the time of these runs:
+The trial figures above are from ``trial-2``, run from commit d7cdb49 on the
+RTL of b8c7583. The figures before it came from the same scripts on RTL no
+later than 0161652 (``trial-1``, which has no run record). The runs were made
+as follows:
 
 * The cell list and its counts come from ``make -f flow/cell_list.mk
   cell-list``, which writes ``build/cell_list/cell_list.rpt``.
@@ -333,12 +342,16 @@ Every figure above comes from the RTL at the time of these runs:
 * The timing of the two settings comes from ``openroad -exit
   flow/trial_timing.tcl`` with ``NETLIST`` set to the trials' ``list_t12`` or
   ``list_noabc_t12`` netlist, ``VIEWS=build/synth/trials/sram_views`` and
-  ``MARGIN=1.5``.
+  ``MARGIN=1.5``. The trial script writes only the SRAM Liberty copies
+  there, so the LEF copies must be made first with the design
+  configuration's own rule (the ORFS make with ``DESIGN_CONFIG`` and
+  ``WORK_HOME=build/synth/trials`` and the three ``sram_views/*.lef`` files
+  as targets).
 
 The unit trials on ``eq_dfe`` and ``eq_ffe`` alone ran on earlier RTL with
-scratch scripts and are not repeatable from the repository. Rerun
-``flow/area_trials.sh`` whenever the RTL changes the size by more than a few
-percent, and correct the outline with it.
+scratch scripts and are not repeatable from the repository, so ``trial-2``
+did not repeat them. Rerun ``flow/area_trials.sh`` whenever the RTL changes
+the size by more than a few percent, and correct the outline with it.
 
 Final figures
 -------------
@@ -434,10 +447,12 @@ and utilization is the design area over the core.
      - 49%
      - ``signoff-1``
 
-The routed cell area is 22% above the 600,771 um2 of trial synthesis. That
-rise holds the scan flops, the buffers and hold cells of every stage, the
-antenna diodes and the RTL changes since the trial, and the table can only
-split it once the missing rows are measured.
+The routed cell area is 22% above the 600,771 um2 that ``trial-1`` gave on
+RTL older than 265e534. That rise holds the scan flops, the buffers and hold
+cells of every stage, the antenna diodes and the RTL changes between the two,
+and the table can only split it once the missing rows are measured.
+``trial-2`` ran on later RTL than ``signoff-1``, so it can't stand in for the
+synthesis row either.
 
 Cells added by each stage
 ~~~~~~~~~~~~~~~~~~~~~~~~~
