@@ -13,7 +13,9 @@ set unknown {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if { ![regexp {^sky130_fd_sc_hd__(e?df[a-z]+_[0-9])$} $master -> base] } {
-    if { [regexp {^sky130_fd_sc_hd__(dl|sdl|sdf|sedf)} $master] &&
+    # latches, clock gates without a test enable and scan cells stop the
+    # stage; the delay buffers (dlygate, dlymetal) are plain logic
+    if { [regexp {^sky130_fd_sc_hd__(dl[xr]|dlclkp|sdl|sdf|sedf)} $master] &&
         ![string match sky130_fd_sc_hd__sdlclkp_* $master] } {
       lappend unknown "[$inst getName] ($master)"
     }
