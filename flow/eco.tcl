@@ -39,6 +39,37 @@ proc net_pin_places { block } {
   return $places
 }
 
+# Each signal net keyed to the instances and ports on it
+proc net_instances { block } {
+  set nets [dict create]
+  dict for {name pins} [net_pin_places $block] {
+    dict set nets $name [lsort [lmap pin $pins { lindex $pin 0 }]]
+  }
+  return $nets
+}
+
+# Parasitics after a repair step: the extraction again, since nets whose cells
+# were resized or swapped read less load than it gives until it is read again,
+# then placement estimates for the nets that the step made or split. A net
+# whose cells were only resized or had pins swapped keeps the extraction,
+# which models its wire better than an estimate on met1.
+proc annotate_repair { block instances_before spefs } {
+  dict for {corner spef} $spefs {
+    read_spef -corner $corner $spef
+  }
+  set count 0
+  dict for {name instances} [net_instances $block] {
+    if { [dict exists $instances_before $name]
+         && [dict get $instances_before $name] eq $instances } {
+      continue
+    }
+    est::estimate_parasitic_net [sta::find_net $name]
+    incr count
+  }
+  sta::delays_invalid
+  puts "ECO: $count new or split nets estimated from placement"
+}
+
 proc inst_masters { block } {
   set masters [dict create]
   foreach inst [$block getInsts] {
@@ -85,6 +116,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Parasitics
 # A corner takes ECO_SPEF_<CORNER> when given (sign-off's own extraction).
 # Otherwise the flow's single OpenRCX extraction serves every corner.
+set spefs [dict create]
 foreach corner $::env(CORNERS) {
   set spef_name ECO_SPEF_[string toupper $corner]
   set spef $::env(ECO_SOURCE)/6_final.spef
@@ -92,6 +124,7 @@ foreach corner $::env(CORNERS) {
     set spef $::env($spef_name)
   }
   log_cmd read_spef -corner $corner $spef
+  dict set spefs $corner $spef
 }
 report_eco_state "routed design"
 
@@ -104,13 +137,33 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 log_cmd remove_fillers
 set masters_before [inst_masters $block]
 set places_before [net_pin_places $block]
+set instances_before [net_instances $block]
 
 # Repair
+# The timer knows only the extraction, so a net that repair makes has no
+# parasitics (EST-0027) and looks free: repeaters on 2 mm nets came to drive
+# 160 to 190 fF unseen. Each step is therefore followed by annotate_repair
+# and run again. Setup repair only resizes and swaps pins, since nets made by
+# buffering or cloning are unseen until the step ends, and a removed buffer
+# stops the open incremental route (GRT-0703). The resizer's own parasitics
+# sources fail here: placement estimates replace the extraction on every net
+# a step touches, and the global routes that the incremental route holds for
+# untouched nets do not reach all their pins (RSZ-0074).
+set setup_moves {-skip_buffering -skip_gate_cloning -skip_buffer_removal}
 log_cmd global_route -start_incremental
 repair_design_helper
-repair_timing_helper -setup
+annotate_repair $block $instances_before $spefs
+repair_design_helper
+annotate_repair $block $instances_before $spefs
+repair_timing_helper -setup {*}$setup_moves
+annotate_repair $block $instances_before $spefs
+repair_timing_helper -setup {*}$setup_moves
+annotate_repair $block $instances_before $spefs
 repair_timing_helper -hold
-report_eco_state "after repair, unrouted nets estimated"
+annotate_repair $block $instances_before $spefs
+repair_timing_helper -setup {*}$setup_moves
+annotate_repair $block $instances_before $spefs
+report_eco_state "after repair, new nets estimated"
 
 # Legalize the new and resized cells only
 set masters_after [inst_masters $block]
@@ -135,6 +188,18 @@ source [file join [file dirname [info script]] tie_padding.tcl]
 log_cmd detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+
+# Net names that equal an instance name
+# insert_buffer names a buffer and its net from one counter, and sign-off's
+# extraction lost nets whose name was also an instance's, so such a net takes
+# a suffix before it is routed.
+foreach net [$block getNets] {
+  set name [$net getName]
+  if { [$block findInst $name] ne "NULL" } {
+    $net rename ${name}_net
+    puts "ECO: net $name renamed ${name}_net"
+  }
 }
 
 # Wires of nets whose pins changed or moved, and of nets that stopped an
