@@ -140,28 +140,28 @@ set places_before [net_pin_places $block]
 set instances_before [net_instances $block]
 
 # Repair
-# The timer knows only the extraction, so a net that repair makes has no
-# parasitics (EST-0027) and looks free: repeaters on 2 mm nets came to drive
-# 160 to 190 fF unseen. Each step is therefore followed by annotate_repair
-# and run again. Setup repair only resizes and swaps pins, since nets made by
-# buffering or cloning are unseen until the step ends, and a removed buffer
-# stops the open incremental route (GRT-0703). The resizer's own parasitics
-# sources fail here: placement estimates replace the extraction on every net
-# a step touches, and the global routes that the incremental route holds for
-# untouched nets do not reach all their pins (RSZ-0074).
+# The session starts with the extraction alone, so a net that repair makes
+# has no parasitics (EST-0027) and looks free: repeaters on 2 mm nets came to
+# drive 160 to 190 fF unseen. The resizer also drops the parasitics of nets
+# whose cells it resizes. Each step is therefore followed by annotate_repair
+# and run again. repair_design runs with no parasitics source, because with
+# placement it resizes every driver it visits to a target slew, and with global
+# routes it stops on the first net whose guides miss a pin (RSZ-0074). Setup
+# repair takes placement estimates for the nets it resizes, and only resizes
+# and swaps pins, since nets made by buffering or cloning are unseen until the
+# step ends, and a removed buffer stops the open incremental route (GRT-0703).
 set setup_moves {-skip_buffering -skip_gate_cloning -skip_buffer_removal}
 log_cmd global_route -start_incremental
 repair_design_helper
 annotate_repair $block $instances_before $spefs
 repair_design_helper
 annotate_repair $block $instances_before $spefs
+est::set_parasitics_src placement
 repair_timing_helper -setup {*}$setup_moves
 annotate_repair $block $instances_before $spefs
 repair_timing_helper -setup {*}$setup_moves
 annotate_repair $block $instances_before $spefs
 repair_timing_helper -hold
-annotate_repair $block $instances_before $spefs
-repair_timing_helper -setup {*}$setup_moves
 annotate_repair $block $instances_before $spefs
 report_eco_state "after repair, new nets estimated"
 
@@ -259,6 +259,8 @@ route_eco $route_args $unroute_file
 # Antennas of the rerouted nets
 # Each round is another detailed route, so the stage stops after a few and
 # fails if a violation is left, rather than repeating rounds that gain nothing.
+# Diodes go in with a 30% margin, because two rounds without one left a
+# rerouted clock net over the side-area limit (eco-3).
 set antenna_rounds 0
 set antenna_limit 2
 while { [check_antennas] } {
@@ -266,7 +268,7 @@ while { [check_antennas] } {
     check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
     error "ECO: antenna violations remain after $antenna_limit repair rounds"
   }
-  repair_antennas
+  repair_antennas -ratio_margin 30
   route_eco $route_args $unroute_file
   incr antenna_rounds
 }
