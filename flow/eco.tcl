@@ -259,8 +259,6 @@ route_eco $route_args $unroute_file
 # Antennas of the rerouted nets
 # Each round is another detailed route, so the stage stops after a few and
 # fails if a violation is left, rather than repeating rounds that gain nothing.
-# Diodes go in with a 30% margin, because two rounds without one left a
-# rerouted clock net over the side-area limit (eco-3).
 set antenna_rounds 0
 set antenna_limit 2
 while { [check_antennas] } {
@@ -268,7 +266,7 @@ while { [check_antennas] } {
     check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
     error "ECO: antenna violations remain after $antenna_limit repair rounds"
   }
-  repair_antennas -ratio_margin 30
+  repair_antennas
   route_eco $route_args $unroute_file
   incr antenna_rounds
 }

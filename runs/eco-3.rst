@@ -119,8 +119,15 @@ routing ended with no violation. The diode rounds then went from 2 antenna
 violations to 1 and 1, on ``clknet_leaf_263_sym_clk_regs`` (met1 side-area
 ratio 538 against 400 at ``u_dfe.prod_cin[0][6]/CLK``), and the stage stopped
 as it should after two rounds, without a database. The clock net was
-rerouted with the edited nets, so one of its registers had been resized. Commit 013d066 sizes the
-diodes to a 30% margin.
+rerouted with the edited nets, so one of its registers had been resized.
+
+The stage at 013d066 (placement estimates for setup repair, diodes with a 30%
+margin) repaired to the same -0.358 ns, added 14 cells, resized 160 and
+unrouted 727 nets, and detailed routing again ended with no violation. With
+the margin the first diode round counted 82 violations and inserted 172 diodes, and
+still left 2 nets over the limit, where the plain round had left 1. The
+second round was stopped at the end of the session, after 43 minutes of the
+stage, and the margin was taken out again.
 
 No net name equals an instance name in ``dev2``, and the rename step that now
 runs before routing found none after repair either.
@@ -128,9 +135,7 @@ runs before routing found none after repair either.
 Result
 ------
 
-No ECO database came out of ``eco-3``, so sign-off did not run on one. The
-stage at 013d066 was started at the end of the session; its outcome is not
-recorded here.
+No ECO database came out of ``eco-3``, so sign-off did not run on one.
 
 .. list-table::
    :header-rows: 1
@@ -151,8 +156,8 @@ recorded here.
      - 201 ps on 1 pin
      - not measured
 
-Not checked: the diode margin on a route, sign-off on any ECO database, and
-the cell list on the ECO's cells (``make check-cells-routed`` needs a
+Not checked: sign-off on any ECO database, a third diode round, and the cell
+list on the ECO's cells (``make check-cells-routed`` needs a
 database). The repair as it stands reads setup 0.02 ns worse than before the
 ECO, so it would close slew at the cost of setup; the next step is a
 ``repair_design`` that leaves the DFE's long nets to timing repair, or a
