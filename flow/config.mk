@@ -65,7 +65,8 @@ export MAX_ROUTING_LAYER = met5
 # Placement
 export PLACE_DENSITY = 0.50
 export GPL_ROUTABILITY_DRIVEN = 0
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/stage5_registers.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/sram_pins.tcl
 
 # Clock tree
