@@ -69,7 +69,34 @@ proc net_driver { net } {
 # Read registers
 # Read data leaves the macro half a cycle before the read register takes it,
 # and the macro's output drives little, so each register of dout0 goes beside
-# its pin on the port-0 edge.
+# its pin on the port-0 edge. Placement repair may have buffered a dout0 net
+# towards a distant register (dev4, capture RAMs 0 and 3); those buffers are
+# taken out first, so that the register itself moves to the pin.
+set dout_buffers {}
+foreach sram [sram_insts] {
+  foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    if { ![string match dout0* [[$iterm getMTerm] getName]] || $net eq "NULL" } {
+      continue
+    }
+    set pending [list $net]
+    while { $pending ne {} } {
+      set pending [lassign $pending current]
+      foreach load [$current getITerms] {
+        set inst [$load getInst]
+        if { [$load isInputSignal] && [string match sky130_fd_sc_hd__buf_* [[$inst getMaster] getName]] } {
+          lappend dout_buffers [$inst getName]
+          lappend pending [[$inst findITerm X] getNet]
+        }
+      }
+    }
+  }
+}
+if { $dout_buffers ne {} } {
+  remove_buffers {*}$dout_buffers
+}
+utl::info FLW 913 "Took [llength $dout_buffers] buffers off SRAM read data nets."
+
 set moved 0
 foreach sram [sram_insts] {
   foreach iterm [$sram getITerms] {
