@@ -21,9 +21,11 @@ foreach port {sym_clk sys_clk} {
 }
 
 # SRAM clock pins onto the register tree
-# Each macro's clock pin gets a buffer of its own beside the pin, driven from
-# the same tree net as the leaf buffer that clocks most of the macro's read
-# registers, so the macro is clocked with the registers around it.
+# Each macro's clock pin joins the leaf net that clocks most of the macro's
+# read registers, so the macro is clocked with the registers around it. A
+# buffer of its own on the net above that leaf (close-1 to dev3) loaded branch
+# nets that already spanned up to 1.3 mm, and their leaf buffers' inputs
+# reached 0.78 ns at ss in dev3. The pin adds 6.9 fF to the leaf.
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name pin_name net_name
   set sram [$block findInst $inst_name]
@@ -41,39 +43,12 @@ foreach entry $::sram_clock_pins {
       }
     }
   }
+  if { [dict size $leaf_count] == 0 } {
+    utl::error FLW 937 "$inst_name: no read register of dout0 is on a clock net."
+  }
   set leaf [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaf_count] 0]]
-
-  set leaf_driver NULL
-  foreach iterm [$leaf getITerms] {
-    if { [$iterm isOutputSignal] } {
-      set leaf_driver [$iterm getInst]
-    }
-  }
-  set parent NULL
-  if { $leaf_driver ne "NULL" && [string match *clkbuf* [[$leaf_driver getMaster] getName]] } {
-    set parent [[$leaf_driver findITerm A] getNet]
-  }
-
-  set clock_pin [$sram findITerm $pin_name]
-  if { $parent eq "NULL" } {
-    $clock_pin connect $leaf
-    utl::warn FLW 921 "$inst_name $pin_name joined leaf net [$leaf getName] directly."
-    continue
-  }
-  set name "[string map {. _} $inst_name]_$pin_name"
-  set buffer [odb::dbInst_create $block [$leaf_driver getMaster] ${name}_buffer]
-  set net [odb::dbNet_create $block $name]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm X] connect $net
-  $clock_pin connect $net
-  lassign [$clock_pin getAvgXY] found x y
-  set box [$sram getBBox]
-  set standoff [expr {12 * $dbu}]
-  set y [expr {$y > ([$box yMin] + [$box yMax]) / 2 ? [$box yMax] + $standoff : [$box yMin] - $standoff}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  utl::info FLW 922 "$inst_name $pin_name on [$parent getName], beside leaf [$leaf getName] of [$leaf_driver getName]."
+  [$sram findITerm $pin_name] connect $leaf
+  utl::info FLW 922 "$inst_name $pin_name on leaf net [$leaf getName]."
 }
 global_connect
 
@@ -115,7 +90,7 @@ foreach net [$block getNets] {
       }
     }
     if { $nearest eq {} } {
-      utl::warn FLW 924 "[$inst getName] stays on branch net [$net getName], which drives no leaf."
+      utl::warn FLW 936 "[$inst getName] stays on branch net [$net getName], which drives no leaf."
       continue
     }
     $iterm disconnect
@@ -123,7 +98,7 @@ foreach net [$block getNets] {
     incr moved
   }
 }
-utl::info FLW 923 "Moved $moved registers from branch nets onto leaf nets."
+utl::info FLW 935 "Moved $moved registers from branch nets onto leaf nets."
 
 # Timing repair against the built tree
 # The port budgets count from the mean clock arrival at the registers, which
