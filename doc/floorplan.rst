@@ -281,10 +281,13 @@ finds its objects by query.
    inside each clock pin, so that the port drives one short net and the long
    wire to the root has a strong driver. It cannot go in earlier, because the
    tree builder skips a net that already has a clock buffer. Each SRAM clock
-   pin then gets a buffer of its own beside the pin, of the same master as the
-   leaf buffer that clocks most of the macro's read registers and driven from
-   the net above that leaf, so that the macro is clocked like a leaf of the
-   register tree next to it.
+   pin then joins the leaf net that clocks most of the macro's read
+   registers, so that the macro is clocked with them. Until dev3 the pin had a
+   buffer of its own on the net above that leaf, which loaded branch nets
+   already 1.3 mm long, and their leaf buffers' inputs reached 0.78 ns at ss.
+   The tree builder also left a register on a branch net now and then
+   (``u_ctrl.rollback_busy`` in close-2, 201 ps at tt), and each such register
+   moves to the nearest leaf below it.
 4. The tree builder levels each gated branch against the free tree with
    chains of delay buffers, by its own delay model. On the first netlist with
    this tree it overshot, and the free registers arrived 0.30 ns after those
@@ -476,9 +479,17 @@ so the DFE gets none.
 The routed run ``close-1`` shows what that wire costs. The stage-5 sum
 registers (``u_dfe.stage5_q``) ended up at the east end, so a 2 mm net from
 the FFE side (x = 514 um) to x = 2550 um lies inside the stage-5 path, and
-the worst setup path of that run runs along it. Stage 6 has about 5 ns to
-spare, so the band is better crossed after the stage-5 registers, with those
-registers beside the FFE. That is the next placement change to try.
+the worst setup path of that run runs along it. Two changes move the band
+crossing into stage 6, whose candidate adders had 1.8 ns to spare in dev3.
+The tap-3 term now joins in stage 6 (see the specification, DFE loops), so
+every input of the stage-5 sum comes from the west, and
+``flow/stage5_registers.tcl`` holds the stage-5 registers at (450, 630) um
+during global placement, where dev3 placed the group-sum and chain
+registers. The placer cannot be given a point near cells that it has not
+placed yet, so the point is fixed. The hook after global placement frees the
+registers before scan stitching and legalization. In dev4 with both changes,
+setup at global route was met after repair, with the first-tap loop
+(``u_dfe.term_val``) worst before it.
 
 Placement guides were tried on the trial netlist to keep the DFE and SNR east
 of x = 1750 um and the FFE west of x = 1150 um, as large inclusive regions. The
