@@ -139,28 +139,101 @@ set masters_before [inst_masters $block]
 set places_before [net_pin_places $block]
 set instances_before [net_instances $block]
 
+# Slew at the diodes
+# The diodes load their nets after the last repair before routing. Each
+# driver of a pin over the slew limit goes one size up, a few passes at most.
+# No repeater goes in: on close-2, repair_design's repeaters on the long
+# FFE-to-DFE nets cost about 0.3 ns each (runs/eco-3.rst). Flops keep their
+# size, since a resized flop moves its clock pin and its leaf is routed again.
+proc slew_violators { } {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set report [utl::teeStringEnd]
+  set pins {}
+  foreach line [split $report "\n"] {
+    if { [regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin] } {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc next_size { master } {
+  if { ![regexp {^(sky130_fd_sc_hd__[a-z0-9]+_)([0-9]+)$} $master -> family size] } {
+    return ""
+  }
+  set best ""
+  set best_size 0
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set name [$candidate getName]
+      if { [regexp "^${family}(\\d+)$" $name -> candidate_size] && $candidate_size > $size
+           && $name ni $::env(DONT_USE_CELLS) && ($best eq "" || $candidate_size < $best_size) } {
+        set best $name
+        set best_size $candidate_size
+      }
+    }
+  }
+  return $best
+}
+
+proc upsize_slew_drivers { } {
+  set block [ord::get_db_block]
+  set resized {}
+  foreach pin_name [slew_violators] {
+    set slash [string last / $pin_name]
+    if { $slash < 0 } {
+      continue
+    }
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if { $inst eq "NULL" } {
+      continue
+    }
+    set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+    if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+      continue
+    }
+    foreach driver [[$iterm getNet] getITerms] {
+      set driver_inst [$driver getInst]
+      set name [$driver_inst getName]
+      if { ![$driver isOutputSignal] || $name in $resized || [[$driver_inst getMaster] isSequential] } {
+        continue
+      }
+      set bigger [next_size [[$driver_inst getMaster] getName]]
+      if { $bigger ne "" && [replace_cell $name $bigger] } {
+        lappend resized $name
+      }
+    }
+  }
+  return [llength $resized]
+}
+
 # Repair
 # The session starts with the extraction alone, so a net that repair makes
-# has no parasitics (EST-0027) and looks free: repeaters on 2 mm nets came to
-# drive 160 to 190 fF unseen. The resizer also drops the parasitics of nets
-# whose cells it resizes. Each step is therefore followed by annotate_repair
-# and run again. repair_design runs with no parasitics source, because with
-# placement it resizes every driver it visits to a target slew, and with global
-# routes it stops on the first net whose guides miss a pin (RSZ-0074). Setup
-# repair takes placement estimates for the nets it resizes, and only resizes
-# and swaps pins, since nets made by buffering or cloning are unseen until the
-# step ends, and a removed buffer stops the open incremental route (GRT-0703).
+# has no parasitics (EST-0027), and the resizer drops the parasitics of nets
+# whose cells it resizes. Each step is therefore followed by annotate_repair,
+# which reads the extraction again and estimates the nets that the step made
+# or split. Setup repair only resizes and swaps pins, since nets made by
+# buffering or cloning are unseen until the step ends, and a removed buffer
+# stops the open incremental route (GRT-0703).
+set_dont_touch [all_registers -cells]
 set setup_moves {-skip_buffering -skip_gate_cloning -skip_buffer_removal}
 log_cmd global_route -start_incremental
-repair_design_helper
-annotate_repair $block $instances_before $spefs
-repair_design_helper
-annotate_repair $block $instances_before $spefs
+for { set pass 1 } { $pass <= 4 } { incr pass } {
+  set count [upsize_slew_drivers]
+  annotate_repair $block $instances_before $spefs
+  puts "ECO slew pass $pass: $count drivers one size up, [sta::max_slew_violation_count] pins left over the limit"
+  if { $count == 0 } {
+    break
+  }
+}
+foreach pin [lrange [slew_violators] 0 29] {
+  puts "ECO slew left: $pin"
+}
 est::set_parasitics_src placement
 repair_timing_helper -setup {*}$setup_moves
 annotate_repair $block $instances_before $spefs
-repair_timing_helper -setup {*}$setup_moves
-annotate_repair $block $instances_before $spefs
+unset_dont_touch [all_registers -cells]
 repair_timing_helper -hold
 annotate_repair $block $instances_before $spefs
 report_eco_state "after repair, new nets estimated"
