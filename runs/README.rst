@@ -104,6 +104,24 @@ The records below explain the runs that decided something.
      - 0
      - 0
      - -
+   * - ``close-3`` (``dev3``)
+     - 534631b
+     - detailed route, ECO stage (sign-off's timing, electrical, clock and antenna checks)
+     - -0.086 routed, met after the ECO
+     - -0.263 routed
+     - +0.011 routed
+     - 0
+     - 0
+     - 2,070,131 (49%) at global route
+   * - ``close-3`` (``dev4``)
+     - b8c7583
+     - GDS (sign-off's timing, electrical, clock and antenna checks)
+     - met
+     - 0
+     - met
+     - 0
+     - 0
+     - 2,091,558 (49%)
    * - ``trial-2``
      - b8c7583
      - trial synthesis only (``flow/area_trials.sh``)
@@ -150,6 +168,13 @@ Records
   hold's fan-out was found and registered.
 * ``close-2.rst``: the registered compare, routed: -0.336 ns on 23 DFE
   endpoints before any ECO.
+* ``eco-3.rst``: the ECO stage's view of the nets its repair makes, on
+  ``close-2``'s routed database; ``repair_design`` there costs setup, and
+  the stage never completed.
+* ``close-3.rst``: the DFE's stage-7 feedback ahead of the select, the tap-3
+  term in stage 6, the stage-5 registers held beside the FFE, SRAM clock pins
+  on leaf nets, a 30% antenna margin and an ECO stage that sizes and buffers
+  drivers rather than running ``repair_design``.
 * ``trial-2.rst``: the trial synthesis of the area document on the RTL
   with the stage-7 candidates completed ahead of the select; 66,164 cells at
   12 taps, the planned size.
