@@ -9,38 +9,41 @@ captured S2 pilot, and a per-block SNR estimator that picks one of eight modes.
 It is one flat level, `bluetail_eq`, on sky130_fd_sc_hd with the fab's
 restricted cell list and six OpenRAM macros.
 
-![routed layout](runs/close-1.png)
+![routed layout](runs/close-3.png)
 
-*Run `close-1`, routed after the ECO stage: the six SRAMs (grey) in their two rows, flops
+*Run `close-3` (`dev5`), routed before the ECO stage: the six SRAMs (grey) in their two rows, flops
 coloured by unit (FFE red, DFE orange, trainer blue, correlator green, SNR
 magenta, control cyan, link yellow) and other cells light grey.*
 
-**Status: not signed off.** The latest whole sign-off run, `close-1`, went
-through placement, the designed clock tree, routing, the post-route ECO stage
-and the sign-off command in both modes: 25 checks pass, among them hold,
-antennas, capacitance, clock slew, DRC, LVS and IR. Setup and slew at ss
-fail, and the run record says why. Its routed successor `close-2` (the RTL
-as it stands) is 0.34 ns short on 23 DFE endpoints before any ECO. The
-misses stand in `signoff/pending`, one row each with its figure and cause.
-`close-1` was a development run in stages, not a clean-clone `make signoff`.
+**Status: not signed off.** The latest sign-off run, on `close-3`'s `dev5`
+(a development run in stages, in a worktree beside the project), went through
+placement, the designed clock tree, routing, the post-route ECO stage, the
+hand-off views and the sign-off command in both modes. Setup and hold are met,
+and clock slew, antennas, LVS and IR pass. Slew at ss fails on 65 pins, one
+clock branch net and data nets whose drivers the ECO stage cannot size up, and
+stands in `signoff/pending` with its cause. No clean-clone `make signoff` has
+run on this RTL yet.
 
 **RTL freeze.** The RTL was frozen at commit 265e534 (the DFE change after the
 first routed timing, on top of the second review's fixes). Since then it has
-changed three times, each time for a reason named in its commit: the DFE keeps
+changed six times, each time for a reason named in its commit: the DFE keeps
 its own copy of the block mode's level shift (f9a5b97, from `signoff-1`'s five
 setup misses, whose paths start at `blk_mode`), the precoding hold restarts
 when a PRECODE write arms precoding on in the swap point that turns it off
-(2a1e6d5, from a failing bench case), and the armed-block matches of PRECODE
-and MODE_SET are registers (f782097, from `close-1`'s global-route timing).
-Any further change needs the same.
+(2a1e6d5, from a failing bench case), the armed-block matches of PRECODE
+and MODE_SET are registers (f782097, from `close-1`'s global-route timing),
+and in the DFE the candidates are completed and sliced (1a3e532) and turned
+into feedback (b8c7583) ahead of the decision select, and the tap-3 term
+joins in stage 6 (534631b), all three from `close-2`'s routed first-tap loop
+and stage-5 misses. Any further change needs the same.
 
 ## Targets and measured results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| symbol clock | 80 MHz (12.5 ns) at ss_100C_1v60, 0.33 ns setup uncertainty, 5% OCV | routed, before the ECO: setup -0.336 ns on 23 DFE endpoints (sign-off's extraction); after the ECO stage of the run before it: -1.844 ns on 595 endpoints, from the ECO's own repeaters | `close-2`, f782097; `close-1`, 2a1e6d5 |
+| symbol clock | 80 MHz (12.5 ns) at ss_100C_1v60, 0.33 ns setup uncertainty, 5% OCV | met in both modes after the ECO stage (+0.128 ns routed, before it, with sign-off's extraction) | `close-3` (`dev5`, development run in stages), b8c7583 |
 | system clock | 50 MHz (20 ns) | met in both modes | `close-1`, 2a1e6d5 |
-| hold | 50 ps uncertainty, at ss and ff | met, +0.052 ns at ff after the ECO stage | `close-1`, 2a1e6d5 |
+| hold | 50 ps uncertainty, at ss and ff | met after the ECO stage (+0.028 ns at ff before it) | `close-3` (`dev5`), b8c7583 |
 | port budgets | rx 5.0 ns in, dec 4.4 ns out, cfg 10 ns each way, from the mean clock arrival | met (`sdc`, `constrained`, `slack` items of the ports pass); port registers within 0.214 ns of the mean arrival at ss | `close-1`, 2a1e6d5 |
 | latency | at most 8 symbol clocks, same in every mode and across swaps | 8 (`bench_latency_cycles`) in every bench run, RTL and final netlist | `close-1`, 2a1e6d5 |
 | throughput | one symbol per clock | 1000 decisions per 1000 cycles (`bench_symbols_per_kcycle`), which the mode table turns into 265.0 Mb/s of payload in mode 7 | `close-1`, 2a1e6d5 |
@@ -51,7 +54,7 @@ Any further change needs the same.
 | layers | met1 to met5 | met1 to met5 | `close-1`, 2a1e6d5 |
 | IR drop | within 3% per rail, each SRAM at 5 mW | 0.19% VDD, 0.18% VSS at the workload's 80.6 mW (tt), fed only at the edge pins on met5; estimates, since the SRAM views are typical only | `close-1`, 2a1e6d5 |
 | DRC, LVS | the kit's decks, no marker | both pass (SRAMs as the kit's black boxes, density not checked) | `close-1`, 2a1e6d5 |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack (setup) and electrical (slew at ss) fail, listed in `signoff/pending`; the hand-off views are not committed yet (`rebuilt` open) | `close-1`, 2a1e6d5 |
+| sign-off | SIGNOFF PASS | not reached: on `dev5` after the ECO stage, slew at ss (65 pins over 0.5 ns, one clock branch net and drivers at their largest size) is open in `signoff/pending`, and the hand-off views are not committed yet (`rebuilt` open); every other check that had finished passed (see `runs/close-3.rst`). No clean-clone `make signoff` has run on this RTL | `close-3` (`dev5`), b8c7583 |
 
 ## Running it
 
