@@ -627,8 +627,10 @@ module eq_dfe #(
 
   function automatic feedback_t feedback(input logic [11:0] pick, input tag_t tag,
                                          input logic [8:0] pilot);
-    feedback_t  result;
-    logic [3:0] level;
+    feedback_t   result;
+    logic [16:0] sel;
+    logic [18:0] table_entry;
+    logic [3:0]  level;
     logic       decided;
     logic       positive;
     logic [2:0] index;
@@ -669,15 +671,17 @@ module eq_dfe #(
     entry = (tag.fb_class == FB_HDR) ? 4'd8 : {1'b0, index};
 
     for (int k = 0; k < 16; k++) begin
-      result.sel[k] = decided && level == 4'(k);
+      sel[k] = decided && level == 4'(k);
     end
-    result.sel[16] = !decided;
+    sel[16] = !decided;
 
     for (int e = 0; e < 9; e++) begin
-      result.entry[e]   = decided && positive && entry == 4'(e);
-      result.entry[9+e] = decided && !positive && entry == 4'(e);
+      table_entry[e]   = decided && positive && entry == 4'(e);
+      table_entry[9+e] = decided && !positive && entry == 4'(e);
     end
-    result.entry[18] = tag.fb_class == FB_KNOWN;
+    table_entry[18] = tag.fb_class == FB_KNOWN;
+    result.sel   = sel;
+    result.entry = table_entry;
     return result;
   endfunction
 
@@ -702,11 +706,17 @@ module eq_dfe #(
       cand_feedback[k] = feedback(cand_pick[k], tag6, pilot4);
     end
     none_pick     = complete('0, 1'b0, saturate_q, saturate_negative_q, tag6);
-    pick          = {12{fb_sel == '0}} & none_pick;
-    next_feedback = {$bits(feedback_t){fb_sel == '0}} & feedback(none_pick, tag6, pilot4);
+    pick          = '0;
+    next_feedback = '0;
+    if (fb_sel == '0) begin
+      pick          = none_pick;
+      next_feedback = feedback(none_pick, tag6, pilot4);
+    end
     for (int k = 0; k < 17; k++) begin
-      pick          = pick | ({12{fb_sel[k]}} & cand_pick[k]);
-      next_feedback = next_feedback | ({$bits(feedback_t){fb_sel[k]}} & cand_feedback[k]);
+      if (fb_sel[k]) begin
+        pick          = pick | cand_pick[k];
+        next_feedback = next_feedback | cand_feedback[k];
+      end
     end
 
     pick_j     = pick[11:8];
