@@ -200,10 +200,27 @@ worktree beside the project, so ``lock`` was compared) then ran on it:
        and three diodes); none at tt or ff
    * - antenna, parasitics, corners, sdc, constrained, exceptions, routing,
        macros, grid, placement, power, ir, gatesim, equiv, structure,
-       crossings, size, bench, coverage, mutants, rtl, lock, design
-     - pass
+       crossings, size, bench, coverage, mutants, rtl, lock, design, drc,
+       lvs, goals
+     - pass (``levels`` N/A: no hardened block)
    * - rebuilt
      - open (no view committed yet)
+   * - faults
+     - 8 of 9 planted faults caught; the ninth could not be judged because
+       the RTL reset simulation itself failed: Icarus could not elaborate
+       b8c7583's stage-7 select (fixed after the run, see below)
+
+The verdict was SIGNOFF FAIL: slack and clocks failed only on their
+pending rows, which nothing failed under any more, faults as above,
+electrical and rebuilt open. ``--record`` wrote the run's figures to
+``runs/signoff.csv`` (setup +0.128 ns, hold +0.054 ns, 66,164 cells, cell
+area 751,550 um2, 80.3 mW).
+
+The Icarus failure was a bit-select of a struct field with a loop index
+inside a function, and a replication by ``$bits`` with a loop variable.
+The select is written plainly since, compared with 534631b's by the same
+one-off SAT proof, and ``make reset-sim-rtl`` and the bench pass on it;
+coverage and mutants were not rerun on that commit in this round.
 
 The clock report (``make clock-report`` on the stage's database, the
 flow's own extraction):

@@ -1,16 +1,16 @@
 name,figure,value
 bluetail_eq,bench_latency_cycles,8
 bluetail_eq,bench_symbols_per_kcycle,1000
-bluetail_eq,cell_area_um2,761878
+bluetail_eq,cell_area_um2,751552
 bluetail_eq,core_area_um2,4.23524e+06
 bluetail_eq,die_area_um2,4.36035e+06
-bluetail_eq,excepted_endpoints,6504
+bluetail_eq,excepted_endpoints,6536
 bluetail_eq,exceptions,12
-bluetail_eq,hold_slack_ns,0.052137
+bluetail_eq,hold_slack_ns,0.054332
 bluetail_eq,max_delays_ns,12.5
 bluetail_eq,period_ns,12.5
-bluetail_eq,power_mw,80.6056
-bluetail_eq,setup_slack_ns,-1.84371
-bluetail_eq,synth_cells,64373
-bluetail_eq,timed_endpoints,28622
-bluetail_eq,wire_length_um,2.8503e+06
+bluetail_eq,power_mw,80.2898
+bluetail_eq,setup_slack_ns,0.127958
+bluetail_eq,synth_cells,66164
+bluetail_eq,timed_endpoints,28723
+bluetail_eq,wire_length_um,2.64019e+06
