@@ -219,8 +219,10 @@ area 751,550 um2, 80.3 mW).
 The Icarus failure was a bit-select of a struct field with a loop index
 inside a function, and a replication by ``$bits`` with a loop variable.
 The select is written plainly since, compared with 534631b's by the same
-one-off SAT proof, and ``make reset-sim-rtl`` and the bench pass on it;
-coverage and mutants were not rerun on that commit in this round.
+one-off SAT proof. On that commit ``make reset-sim-rtl`` passes, and the
+function checks (``lock,design,bench,coverage,mutants``) pass: bench 16/16,
+lines 100%, branches 99.82%, mutants 30/30, control 19/20 (survivor 102 as
+before).
 
 The clock report (``make clock-report`` on the stage's database, the
 flow's own extraction):
