@@ -19,7 +19,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flo
 .PHONY: all ci cases model-test bench bench-open function cell-list synth floorplan place cts route \
         finish extract eco views views-abstract views-sdc views-commit signoff signoff-run check-cells check-cells-routed check-cells-fails check-floorplan \
         check-floorplan-fails early clock-report targets targets-fails scan-shift scan-shift-fails reset-sim reset-sim-rtl reset-sim-fails \
-        report-placed picture clean
+        report-placed picture area-record clean
 
 all: place
 
@@ -253,6 +253,21 @@ picture:
 	mkdir -p $(REPORTS)
 	ODB=$(RESULTS)/3_place.odb BOXES=$(REPORTS)/placed.boxes openroad -exit flow/layout_picture.tcl
 	python3 flow/layout_picture.py $(REPORTS)/placed.boxes $(REPORTS)/placed.png
+
+# cells and cell area of every stage, by unit and by what the flow added
+AREA_STAGES := synthesis:$(RESULTS)/1_synth.odb floorplan:$(RESULTS)/2_floorplan.odb \
+               placement:$(RESULTS)/3_place.odb clock_tree:$(RESULTS)/4_cts.odb \
+               global_route:$(RESULTS)/5_1_grt.odb detailed_route:$(RESULTS)/5_route.odb \
+               eco:$(FINAL)/6_final.odb
+
+area-record:
+	mkdir -p $(REPORTS)
+	rm -f $(REPORTS)/area_record.txt
+	for entry in $(AREA_STAGES); do \
+	  STAGE=$${entry%%:*} ODB=$${entry#*:} SYNTH_NAMES=$(REPORTS)/area_synth_names.txt \
+	    REPORT=$(REPORTS)/area_record.txt openroad -exit -no_init flow/area_record.tcl > $(REPORTS)/area_$${entry%%:*}.log || exit 1; \
+	done
+	cat $(REPORTS)/area_record.txt
 
 ci:
 	bash .ci/steps.sh

@@ -30,5 +30,6 @@ step reset-sim-fails make reset-sim-fails
 step clock-report make clock-report
 step targets make targets
 step targets-fails make targets-fails
+step area-record make area-record
 
 summary
