@@ -13,8 +13,21 @@ RESULTS := build/flow/results/sky130hd/bluetail_eq/$(FLOW_VARIANT)
 FINAL_VARIANT ?= $(FLOW_VARIANT)_eco
 FINAL := build/flow/results/sky130hd/bluetail_eq/$(FINAL_VARIANT)
 REPORTS := build/reports
-ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-        WORK_HOME=$(CURDIR)/build/flow FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) FFE_TAPS=$(FFE_TAPS)
+
+# ORFS in a fixed process environment
+# This OpenROAD build's global placement changes its result with the heap
+# layout of the process, which follows the length of the environment and of the
+# paths that it reads, and with address randomization. Every flow step
+# therefore runs with randomization off, a fixed set of variables and the
+# checkout reached through an alias of fixed length, so that any clone repeats
+# the same layout at the same thread count.
+HERE := /tmp/bluetail-eq-$(shell printf %s '$(CURDIR)' | md5sum | cut -c1-12)/repo
+$(shell mkdir -p $(dir $(HERE)) && ln -sfn '$(CURDIR)' $(HERE))
+FLOW_ENV := env -i PATH=/usr/local/bin:/usr/bin:/bin HOME=/tmp LANG=C.UTF-8 FLOW_HOME=$(FLOW_HOME) \
+            PDK=sky130A PDK_ROOT=$(or $(PDK_ROOT),/opt/pdk) PYTHON_EXE=$(or $(PYTHON_EXE),/usr/bin/python3) \
+            setarch $(shell uname -m) -R
+ORFS := $(FLOW_ENV) $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(HERE)/flow/config.mk \
+        WORK_HOME=$(HERE)/build/flow FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) FFE_TAPS=$(FFE_TAPS)
 
 .PHONY: all ci cases model-test bench bench-open function cell-list synth floorplan place cts route \
         finish extract eco views views-abstract views-sdc views-commit signoff signoff-run check-cells check-cells-routed check-cells-fails check-floorplan \
@@ -91,10 +104,10 @@ eco:
 	test -s $(EXTRACT)/parasitics/ss_100C_1v60.spef -a -s $(EXTRACT)/parasitics/ff_n40C_1v95.spef
 	rm -f $(FINAL)/6_1_fill.odb
 	for attempt in 1 2 3; do \
-	  $(ORFS) run FLOW_VARIANT=$(FINAL_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
-	    RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE=$(CURDIR)/$(RESULTS) \
-	    ECO_SPEF_SLOW=$(CURDIR)/$(EXTRACT)/parasitics/ss_100C_1v60.spef \
-	    ECO_SPEF_FAST=$(CURDIR)/$(EXTRACT)/parasitics/ff_n40C_1v95.spef && break; \
+	  $(ORFS) run FLOW_VARIANT=$(FINAL_VARIANT) RUN_SCRIPT=$(HERE)/flow/eco.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE=$(HERE)/$(RESULTS) \
+	    ECO_SPEF_SLOW=$(HERE)/$(EXTRACT)/parasitics/ss_100C_1v60.spef \
+	    ECO_SPEF_FAST=$(HERE)/$(EXTRACT)/parasitics/ff_n40C_1v95.spef && break; \
 	  test -s $(FINAL)/6_0_eco_unroute.txt || exit 1; \
 	done
 	test -f $(FINAL)/6_1_fill.odb
@@ -176,11 +189,11 @@ check-cells-fails:
 	$(MAKE) -f flow/cell_list.mk cell-list-test
 
 check-floorplan:
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl
+	$(ORFS) run RUN_SCRIPT=$(HERE)/flow/check_floorplan.tcl
 
 # the check must fail on a damaged copy of the placed design
 check-floorplan-fails:
-	@if $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl DAMAGE=1 > build/check_floorplan_damaged.log 2>&1; then \
+	@if $(ORFS) run RUN_SCRIPT=$(HERE)/flow/check_floorplan.tcl DAMAGE=1 > build/check_floorplan_damaged.log 2>&1; then \
 	  cat build/check_floorplan_damaged.log; echo "check-floorplan-fails: the damaged design passed"; exit 1; fi
 	@grep FAIL build/check_floorplan_damaged.log
 	@echo "check-floorplan-fails: the damaged design failed as expected"
