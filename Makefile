@@ -122,7 +122,9 @@ eco:
 # another stage of FINAL_VARIANT for a trial of the mechanics. The timing
 # models come from a copy of the stage's SDC without set_driving_cell, since
 # the tool counts the driving cell into every arc of the model, and the chip
-# puts its own driver on each input.
+# puts its own driver on each input. write_abstract_lef gives the pins no
+# antenna figures, so flow/lef_antenna.py adds the gate and diffusion area that
+# each pin's net reaches inside the block.
 VIEWS := build/views
 VIEWS_SOURCE ?= 6_final
 VIEWS_LOGS := build/flow/logs/sky130hd/bluetail_eq/$(FINAL_VARIANT)
@@ -145,7 +147,9 @@ views-abstract: cell-list
 	  $(ORFS) FLOW_VARIANT=$(FINAL_VARIANT) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=$(VIEWS_SOURCE)_model || exit 1; \
 	  { echo "/* $(VIEW_ORIGIN) */"; sed "s/^library (bluetail_eq)/library (bluetail_eq_$$name)/" $(FINAL)/bluetail_eq_$$corner.lib; } > $(VIEWS)/bluetail_eq_$$name.lib || exit 1; \
 	done
-	{ echo "# $(VIEW_ORIGIN)"; cat $(FINAL)/bluetail_eq.lef; } > $(VIEWS)/bluetail_eq.lef
+	{ echo "# $(VIEW_ORIGIN)"; python3 flow/lef_antenna.py $(FINAL)/bluetail_eq.lef $(FINAL)/$(VIEWS_SOURCE).v \
+	    $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef build/flow/sram_views/*.lef; } > $(VIEWS)/bluetail_eq.lef.new
+	mv $(VIEWS)/bluetail_eq.lef.new $(VIEWS)/bluetail_eq.lef
 
 views-sdc: cell-list
 	test -f $(FINAL)/$(VIEWS_SOURCE).odb
