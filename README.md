@@ -87,7 +87,17 @@ and then the project's own checks: the cell list on every stage's netlist
 including the routed one, a scan shift through all eight chains, a four-state
 reset simulation of the final netlist, the clock-tree report and the targets
 that the command does not measure (`flow/check_targets.py`). Each of these own
-checks is also run on a damaged copy, where it must fail.
+checks is also run on a damaged copy, where it must fail. The last step,
+`make area-record`, counts the cells and cell area of every stage's database
+by unit and by what the flow added (`doc/area.rst`).
+
+Every flow step runs in a fixed process environment: `env -i` with a fixed
+set of variables, `setarch -R`, and the checkout reached through the link
+`/tmp/bluetail-eq-<hash>/repo`. This build of OpenROAD places the design
+differently whenever the length of the environment or of the checkout's path
+changes (`runs/repeat-1.rst`), and the committed views can only match a
+rebuild that repeats the layout. The thread counts are fixed too (six for
+the flow, eight for the sign-off command in `make signoff`).
 
 Other targets: `make bench`, `make bench-open` (the bench cases that still
 fail, each a row of `signoff/pending`), `make cases` (regenerates `tests/cases`
