@@ -377,10 +377,6 @@ route_eco $route_args $unroute_file
 # Each round is another detailed route, so the stage stops after a few and
 # fails if a violation is left, rather than repeating rounds that gain nothing.
 # Three rounds, since the slew buffers left one antenna net after two on dev5.
-# The router joins a new diode to the net's old wires wherever it likes, and in
-# clean-8 three diodes in turn left the violating met1 piece at a scan input as
-# it was (ratio 543 of 400). So each net that gains a diode loses its wires and
-# is routed again whole, with the diode beside the pin.
 set antenna_rounds 0
 set antenna_limit 3
 while { [check_antennas] } {
@@ -388,25 +384,7 @@ while { [check_antennas] } {
     check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
     error "ECO: antenna violations remain after $antenna_limit repair rounds"
   }
-  set masters_before_diodes [inst_masters $block]
   repair_antennas
-  set diode_nets {}
-  foreach inst [$block getInsts] {
-    if { [dict exists $masters_before_diodes [$inst getName]] } {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getName] ni $diode_nets } {
-        lappend diode_nets [$net getName]
-        set wire [$net getWire]
-        if { $wire ne "NULL" } {
-          odb::dbWire_destroy $wire
-        }
-      }
-    }
-  }
-  puts "ECO antenna round [expr { $antenna_rounds + 1 }]: nets routed again whole: $diode_nets"
   route_eco $route_args $unroute_file
   incr antenna_rounds
 }
