@@ -479,11 +479,14 @@ timed against.
 The committed views, read as the chip will read them (``c5r``):
 
 * The LEF has the 94 signal and clock pins on the edges and layers given under
-  Signal pins (met3 on the west and east edges, met2 on the north edge), the
-  two supply pins, and no antenna figures at all, since
-  ``write_abstract_lef`` writes none. Until it has them, the chip's router
-  cannot check the antenna rule on nets into the block, and each input should
-  reach its pin with a short wire or a diode of the chip's own.
+  Signal pins (met3 on the west and east edges, met2 on the north edge) and
+  the two supply pins. ``write_abstract_lef`` writes no antenna figures, so
+  ``make views`` adds them from the final netlist (``flow/lef_antenna.py``):
+  each of the 49 inputs carries the gate area that its net reaches inside the
+  block (0.126 to 0.99 um2, the most on ``scan_in``), and each of the 45
+  outputs the diffusion area of its driver (0.446 to 1.337 um2). No input
+  has a diode inside the block, and the LEF gives no partial metal areas, so
+  the chip's antenna check counts only the wire on its own side of the pin.
 * At ss, ``rx_valid`` may arrive up to 1.23 ns after the ``sym_clk`` edge at
   the pin that captures it and must be held 1.85 ns after it, and
   ``dec_valid`` changes 6.60 to 6.75 ns after the edge for loads up to 18 fF.
