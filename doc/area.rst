@@ -359,10 +359,16 @@ the size by more than a few percent, and correct the outline with it.
 Final figures
 -------------
 
-These figures are of the block that ``make signoff`` builds from the frozen RTL
-(commit 265e534). Each names its run, ``signoff-1`` wherever a run record has
-the figure. A row marked "not yet measured" has no figure in any run record,
-and the run that measures it will be named beside it.
+These figures are of the design whose views are committed: ``clean-5``
+(``make signoff`` from a clean clone of 3cd5dd0, RTL of 203f982) up to
+detailed routing, and ``c5r`` (the ECO stage of 035000b on ``clean-5``'s
+routed database) for the final row. ``flow/area_record.tcl``, which
+``make area-record`` now runs as the last step of ``make signoff``, was run
+on those databases afterwards (commit 2661cae). Cells are the standard
+cells with the antenna diodes, without taps, fill, decap and the six SRAMs.
+The cell area is the sum of the cells' outlines. At synthesis it equals the
+Liberty area that ``trial-3`` gave for the same netlist.
+Utilization is the cell, tap and macro area over the core.
 
 Outline and utilization
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -372,37 +378,25 @@ Outline and utilization
 
    * - item
      - value
-     - run
    * - die
      - 2930.66 x 1487.84 um, 4,360,353 um2
-     - ``signoff-1``
    * - core
      - 2910.42 x 1455.20 um, 4,235,243 um2
-     - ``signoff-1``
    * - macros (six SRAMs)
      - 1,288,344 um2
-     - ``signoff-1``
    * - taps
-     - 47,536 um2
-     - ``signoff-1``
-   * - utilization at the start (cells, taps and macros after the grid)
-     - 46.4%
-     - ``signoff-1``
-   * - utilization, routed
-     - 49%
-     - ``signoff-1``
-
-The tap area is what the routed design area leaves after the macros and the
-cell area (2,068,126 - 1,288,344 - 732,246 um2, all from ``signoff-1``). It
-equals the area of the 37,992 taps of the placed runs, so the taps did not
-change.
+     - 37,992 cells, 47,536 um2
+   * - utilization of the synthesized netlist with taps and macros
+     - 45.9%
+   * - utilization at the floorplan (scan flops and ties added)
+     - 46.7%
+   * - utilization, routed after the ECO stage
+     - 49.2%
+   * - fill and decap cells, routed
+     - 298,732 cells, 2,068,095 um2
 
 By stage
 ~~~~~~~~
-
-Cells and cell area count the standard cells without taps and SRAMs. The
-design area is the flow's own figure, which adds the taps and the six SRAMs,
-and utilization is the design area over the core.
 
 .. list-table::
    :header-rows: 1
@@ -410,55 +404,44 @@ and utilization is the design area over the core.
    * - stage
      - cells
      - cell area (um2)
-     - design area (um2)
      - utilization
-     - run
    * - synthesis
-     - 63,229 (63,235 with the six SRAMs)
-     - not yet measured
-     -
-     -
-     - ``signoff-1``
-   * - floorplan, with taps and scan flops
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - 46.4%
-     - ``signoff-1``
-   * - placement
-     - not yet measured
-     - not yet measured
-     - 2,038,189
-     - 48%
-     - ``signoff-1``
-   * - clock tree and repair
-     - not yet measured
-     - not yet measured
-     - 2,060,396
-     - 49%
-     - ``signoff-1``
-   * - global route and capped repair
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - to be named
-   * - routed, final
-     - not yet measured
-     - 732,246
-     - 2,068,126
-     - 49%
-     - ``signoff-1``
-
-The routed cell area is 22% above the 600,771 um2 that ``trial-1`` gave on
-RTL older than 265e534. That rise holds the scan flops, the buffers and hold
-cells of every stage, the antenna diodes and the RTL changes between the two,
-and the table can only split it once the missing rows are measured.
-``trial-2`` and ``trial-3`` ran on later RTL than ``signoff-1``, so they can't
-stand in for the synthesis row either.
+     - 65,002
+     - 608,527
+     - -
+   * - floorplan (taps, scan flops, ties)
+     - 65,094
+     - 643,730
+     - 46.7%
+   * - placement and its repair
+     - 72,898
+     - 716,408
+     - 48.5%
+   * - clock tree and its repair
+     - 74,134
+     - 740,526
+     - 49.0%
+   * - global route, repair and diodes
+     - 75,322
+     - 745,425
+     - 49.1%
+   * - detailed route
+     - 75,450
+     - 745,745
+     - 49.2%
+   * - post-route ECO stage (final)
+     - 75,456
+     - 745,857
+     - 49.2%
 
 Cells added by each stage
 ~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each row is the change from the stage before in the cells that synthesis did
+not write, by origin, and in the synthesized cells. A clock tree cell drives a
+clock net or is one of the tree builder's load cells, a hold cell is named by
+the hold repair, and a buffer is any other buffer, inverter or delay cell that
+the flow added. A negative figure counts cells that a stage removed.
 
 .. list-table::
    :header-rows: 1
@@ -467,38 +450,76 @@ Cells added by each stage
      - buffers
      - hold cells
      - clock tree cells
+     - ties
      - antenna diodes
-     - run
-   * - placement (repair_design and timing-driven repair)
-     - not yet measured
-     -
-     -
-     -
-     - to be named
-   * - clock tree and repair
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     -
-     - to be named
-   * - global route and capped repair
-     - not yet measured
-     - not yet measured
-     -
-     - not yet measured
-     - to be named
+     - other
+     - synthesized cells
+   * - floorplan (taps, scan flops, ties)
+     - 0
+     - 0
+     - 0
+     - +94
+     - 0
+     - 0
+     - -2
+   * - placement and its repair
+     - +9341
+     - 0
+     - 0
+     - -8
+     - 0
+     - 0
+     - -1529
+   * - clock tree and its repair
+     - +5
+     - +42
+     - +1189
+     - 0
+     - 0
+     - 0
+     - 0
+   * - global route, repair and diodes
+     - +115
+     - 0
+     - 0
+     - 0
+     - +1073
+     - 0
+     - 0
    * - detailed route
-     -
-     -
-     -
-     - not yet measured
-     - to be named
+     - 0
+     - 0
+     - 0
+     - 0
+     - +128
+     - 0
+     - 0
+   * - post-route ECO stage (final)
+     - +2
+     - +3
+     - 0
+     - 0
+     - +1
+     - 0
+     - 0
 
-``signoff-1`` records that detailed routing ran six rounds for antennas and
-left one net, but not how many diodes they inserted.
+The routed cell area is 22.6% above synthesis. The scan flops and ties add
+35,203 um2 at the floorplan. Placement's repair takes out the 1,529 buffers
+that synthesis left and adds 9,341 (65,677 um2 in all), and with resizing
+the placed area is 72,678 um2 above the floorplan's. Which nets take these
+buffers has not been counted. The clock tree adds 23,605
+um2 in 1,189 cells, its repair 42 hold cells, and routing 1,202 antenna
+diodes (3,008 um2). The ECO stage adds two buffers and three hold cells.
 
 By unit
 ~~~~~~~
+
+Registers, clock gates and SRAM wrappers keep their unit in their names. A
+gate of the flat netlist is counted in the unit that most of its loads belong
+to, found from the registers backwards, and a gate that drives only ports
+belongs to the top. The cells that the flow added are counted in a row of their
+own. Resizing moves a unit's area from stage to stage, and the cells that
+synthesis left as buffers leave the units at placement.
 
 .. list-table::
    :header-rows: 1
@@ -511,85 +532,81 @@ By unit
      - routed cells
      - routed area (um2)
    * - ``u_lms``
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - 35,898
+     - 316,360
+     - 34,934
+     - 330,576
+     - 34,934
+     - 331,200
    * - ``u_dfe``
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - 14,071
+     - 136,131
+     - 13,756
+     - 148,292
+     - 13,756
+     - 148,606
    * - ``u_ffe``
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - 7,285
+     - 72,608
+     - 7,158
+     - 77,552
+     - 7,158
+     - 77,578
    * - ``u_ctrl``
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - 2,581
+     - 30,566
+     - 2,513
+     - 34,786
+     - 2,513
+     - 34,793
    * - ``u_corr``
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - 2,658
+     - 27,853
+     - 2,655
+     - 31,016
+     - 2,655
+     - 31,031
    * - ``u_snr``
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - 1,728
+     - 15,779
+     - 1,704
+     - 16,964
+     - 1,704
+     - 16,966
    * - ``u_link``
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - 321
+     - 4,517
+     - 312
+     - 5,363
+     - 312
+     - 5,363
    * - SRAM wrappers (6)
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - 443
+     - 4,483
+     - 431
+     - 5,642
+     - 431
+     - 5,688
    * - reset synchronizers (3) and top
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-   * - added by the flow (tree, repair, hold, diodes)
-     -
-     -
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - 17
+     - 231
+     - 8
+     - 219
+     - 8
+     - 219
+   * - added by the flow
+     - 0
+     - 0
+     - 9,427
+     - 66,000
+     - 11,985
+     - 94,412
    * - total
-     - 63,229
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - 732,246
+     - 65,002
+     - 608,527
+     - 72,898
+     - 716,408
+     - 75,456
+     - 745,857
 
-The flat netlist keeps the unit in the names of its registers only, and gates
-get numbered names, so a split by unit can't be read from it. At synthesis the
-hierarchical run of ``flow/synth_units.tcl`` gives one, 4 to 9% above the flat
-netlist as in the trial. For placement and routing no script splits the cells
-by unit yet.
+Every gate reached a register, a macro or a port in every stage.

@@ -120,7 +120,7 @@ time), and Python 3 with NumPy for the model.
 | `doc/specification.rst` | the specification: line format, datapath, training, control, clocks |
 | `doc/interface.rst` | ports, packets, registers, RAM windows and the outcome of meeting requests |
 | `doc/floorplan.rst` | floorplan, power grid and clock structure with the derived sizes |
-| `doc/area.rst` | the cell list's area cost at trial synthesis and the outline |
+| `doc/area.rst` | the cell list's area cost at trial synthesis, the outline, and the final figures by stage and unit |
 | `doc/integration.rst` | how chip integration places, connects, clocks and tests the block |
 | `doc/design_review.rst` | the plan's review and the test or run that covers each finding |
 | `rtl/` | the SystemVerilog, one module per file |
