@@ -158,6 +158,24 @@ The records below explain the runs that decided something.
      - 0
      - 0
      - -
+   * - ``repeat-1`` (``clean-6``, ``clean-7``)
+     - 203f982 (flow c8ac2cf, 2661cae)
+     - global route, stopped: placement not ``clean-5``'s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``close-5`` (``clean-8``, ``clean-8b``)
+     - 203f982 (flow bf674da)
+     - routed and extracted, equal in both runs; ECO stage failed on one antenna net
+     - +0.012
+     - 0
+     - +0.028
+     - 0
+     - 0
+     - 2,081,151 (49%)
    * - ``trial-3``
      - 203f982
      - trial synthesis only (``flow/area_trials.sh``)
@@ -220,6 +238,12 @@ Records
   stage's buffer pass rerun on its routed database (``c5r``) passes slew in a
   whole sign-off run, and its views are committed; the trials of a clock-net
   split beside it.
+* ``repeat-1.rst``: global placement follows the length of the process's
+  environment and paths; every flow step now runs in a fixed environment,
+  and two clones then place alike.
+* ``close-5.rst``: two clean runs of the fixed environment, equal from
+  synthesis to extraction; the ECO stage fails on a scan input's antenna
+  net that three diodes don't cure, and leaves slew at ss on two nets.
 * ``trial-2.rst``: the trial synthesis of the area document on the RTL
   with the stage-7 candidates completed ahead of the select; 66,164 cells at
   12 taps, the planned size until ``trial-3``.

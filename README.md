@@ -15,7 +15,8 @@ restricted cell list and six OpenRAM macros.
 coloured by unit (FFE red, DFE orange, trainer blue, correlator green, SNR
 magenta, control cyan, link yellow) and other cells light grey.*
 
-**Status: not signed off.** The latest clean run, `clean-5`, is `make signoff`
+**Status: not signed off.** The latest clean run that reached the sign-off
+command, `clean-5`, is `make signoff`
 from a clean clone of 3cd5dd0 beside the project (`runs/close-4.rst`). It ended
 in SIGNOFF OPEN with 29 checks passing, among them setup (+0.149 ns), hold
 (+0.047 ns), clocks, antennas, DRC, LVS, IR, gate simulation and the faults of
@@ -24,8 +25,16 @@ at ss failed on 25 pins of one net whose driver is at its largest size, and no
 hand-off view had been committed (`rebuilt`). The ECO stage now buffers such a
 driver. Run again on `clean-5`'s routed database (`c5r`), it left no slew
 miss in the sign-off command's whole run, and that run's views are committed.
-A clean run of the current commit has not been made yet, so nothing is
-signed off.
+
+Clean clones did not repeat `clean-5`'s placement, so its committed views
+could never match a rebuild. Every flow step now runs in a fixed process
+environment (`runs/repeat-1.rst`), and two clean runs of it, `clean-8` and
+`clean-8b`, built the same layout through extraction (`runs/close-5.rst`).
+That placement has less setup margin (+0.012 ns at ss before the ECO stage),
+and the ECO stage failed on it: one scan input's antenna net kept its ratio
+through three diodes, and slew at ss stayed over the limit on two nets whose
+drivers are at their largest size. Neither run reached the sign-off command,
+so nothing is signed off, and the figures below are still `clean-5`'s.
 
 **RTL freeze.** The RTL was frozen at commit 265e534 (the DFE change after the
 first routed timing, on top of the second review's fixes). Since then it has
