@@ -377,92 +377,14 @@ route_eco $route_args $unroute_file
 # Each round is another detailed route, so the stage stops after a few and
 # fails if a violation is left, rather than repeating rounds that gain nothing.
 # Three rounds, since the slew buffers left one antenna net after two on dev5.
-# A diode doesn't always cure a pin: in clean-8 the router joined three diodes
-# in turn to the net away from the long met1 piece at a scan input (side-area
-# ratio 543 of 400). A pin that still fails after its net got a diode gets a
-# buf_2 beside it, whose input gate is larger, and the long wire then ends there.
-proc antenna_pins { report } {
-  check_antennas -report_file $report
-  set pins {}
-  set pin ""
-  set stream [open $report]
-  foreach line [split [read $stream] "\n"] {
-    if { [regexp {^\s*Net:\s+(\S+)} $line -> net_name] } {
-      set net $net_name
-    } elseif { [regexp {^\s*Pin:\s+(\S+)} $line -> pin_name] } {
-      set pin $pin_name
-    } elseif { [string match *VIOLATED* $line] && $pin ne "" } {
-      dict set pins $pin $net
-    }
-  }
-  close $stream
-  return $pins
-}
-
-proc buffer_antenna_pins { pins } {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  log_cmd global_route -start_incremental
-  set nets {}
-  set locked {}
-  foreach inst [$block getInsts] {
-    if { [$inst getPlacementStatus] eq "PLACED" } {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  foreach pin_name $pins {
-    set slash [string last / $pin_name]
-    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-    lappend nets $net
-    lassign [$inst getLocation] x y
-    insert_buffer -load_pins [list [sta::find_pin $pin_name]] -buffer_cell sky130_fd_sc_hd__buf_2 \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name eco_antenna_buffer -net_name eco_antenna_net
-    utl::info FLW 943 "Antenna buffer before $pin_name."
-  }
-  log_cmd detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  foreach net $nets {
-    set wire [$net getWire]
-    if { $wire ne "NULL" } {
-      odb::dbWire_destroy $wire
-    }
-  }
-  log_cmd global_route -end_incremental
-}
-
 set antenna_rounds 0
 set antenna_limit 3
-set diode_nets {}
 while { [check_antennas] } {
   if { $antenna_rounds == $antenna_limit } {
     check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
     error "ECO: antenna violations remain after $antenna_limit repair rounds"
   }
-  set repeated {}
-  dict for {pin net} [antenna_pins $::env(REPORTS_DIR)/6_eco_antenna_round.log] {
-    if { $net in $diode_nets } {
-      lappend repeated $pin
-    }
-  }
-  if { $repeated ne {} } {
-    buffer_antenna_pins $repeated
-  }
-  set masters_before_diodes [inst_masters $block]
   repair_antennas
-  foreach inst [$block getInsts] {
-    if { ![dict exists $masters_before_diodes [$inst getName]] } {
-      foreach iterm [$inst getITerms] {
-        if { [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL" } {
-          lappend diode_nets [[$iterm getNet] getName]
-        }
-      }
-    }
-  }
   route_eco $route_args $unroute_file
   incr antenna_rounds
 }
