@@ -176,6 +176,15 @@ The records below explain the runs that decided something.
      - 0
      - 0
      - 2,081,151 (49%)
+   * - ``close-5`` (``c8r``)
+     - 203f982 (flow f403e3d)
+     - ECO stage with the antenna buffer on ``clean-8``'s routed database, views and a whole sign-off run
+     - +0.009
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - -
    * - ``trial-3``
      - 203f982
      - trial synthesis only (``flow/area_trials.sh``)
@@ -243,7 +252,9 @@ Records
   and two clones then place alike.
 * ``close-5.rst``: two clean runs of the fixed environment, equal from
   synthesis to extraction; the ECO stage fails on a scan input's antenna
-  net that three diodes don't cure, and leaves slew at ss on two nets.
+  net that three diodes don't cure, and leaves slew at ss on two nets. A
+  buffer beside the pin (``c8r``) passed the antenna check but left the net
+  open in sign-off's routing and LVS checks, and was reverted.
 * ``trial-2.rst``: the trial synthesis of the area document on the RTL
   with the stage-7 candidates completed ahead of the select; 66,164 cells at
   12 taps, the planned size until ``trial-3``.

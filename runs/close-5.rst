@@ -125,17 +125,76 @@ Attempts on the antenna net
    * - 1 (c023565, reverted in fae6b46)
      - each net that a round gives a diode loses its wires and is routed again whole
      - the same net after three rounds, ratio 543.24 again
-   * - 2 (branch ``antenna-buffer``, ae436f0)
+   * - 2 (ae436f0, merged as f403e3d, reverted in d2e0b35)
      - a pin that fails again after its net got a diode gets a ``buf_2`` beside it, so that the long wire ends at a larger gate
-     - see below
+     - no antenna violation after 2 rounds, but the net was left open (below)
 
 Both attempts ran the ECO stage alone on ``clean-8``'s routed database and
-extraction (``make eco``).
+extraction (``make eco``). The second is the variant ``c8r``:
+
+::
+
+   [INFO FLW-0943] Antenna buffer before u_lms.g_dfe\[7\].u_tap.working\[17\]$_DFFE_PN0P_/SCD.
+   [INFO ANT-0002] Found 0 net violations.
+   ECO antenna rounds: 2
+
+Sign-off of ``c8r``
+-------------------
+
+``c8r`` then ran ``make views`` and ``make signoff-run`` (the whole sign-off
+command in both modes, on twelve threads, 36 min). It ended in SIGNOFF FAIL
+with 26 checks passing, among them setup (+0.009 ns at ss), hold (+0.049 ns
+at ff), clocks, antenna, DRC, IR (0.19%), gate simulation, mutants and the
+nine faults. Five failed:
+
+::
+
+   FAIL  routing      fail opens: 1 of 73883 signal nets open: u_lms.g_dfe[7].u_tap.operand[6]
+                      (eco_antenna_buffer25696/A on li1 at 1585.422 727.790 um does not reach place21118/A)
+   FAIL  lvs          fail opens: 1 opens: u_lms.g_dfe[7].u_tap.operand[6] is in 2 pieces,
+                      the smallest with eco_antenna_buffer25696/A (1586.08, 727.60)
+   FAIL  parasitics   1 of 73875 loaded nets have no or partial parasitics: u_lms.g_dfe\[7\].u_tap.operand\[6\]
+   FAIL  electrical   slew/func/ss_100C_1v60: 11 pins over; worst _098200_/Y 0.5211 ns (at most 0.5)
+   FAIL  rebuilt      0 of 6 items passed
+
+So the antenna buffer cured the ratio by leaving the buffer's input unjoined
+to the rest of its net, which is worse than the violation, and attempt 2 was
+reverted. ``rebuilt`` compared ``c5r``'s committed views with ``c8r``'s and
+could not pass on another placement. ``runs/signoff.csv`` stays ``clean-5``'s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``clean-5`` after its ECO stage
+     - ``c8r``
+   * - setup at ss (ns)
+     - +0.149
+     - +0.009
+   * - hold at ff (ns)
+     - +0.047
+     - +0.049
+   * - cell area (um2)
+     - 745,827
+     - 745,477
+   * - wire (um, to the thousand)
+     - 2,632,000
+     - 2,634,000
+   * - power, workload at tt (mW)
+     - 80.16
+     - 79.91
 
 What is open
 ------------
 
-* The ECO stage on this placement: the antenna net above, and the slew at
-  ss on the two nets above, which the stage does not repair.
+* The ECO stage on this placement fails on the scan input's antenna net.
+  The next attempt must join the new cell's net in routing, for example by
+  letting global routing route the buffered net before the diode pass of the
+  same round, and be judged by sign-off's routing and LVS checks, not by
+  ``check_antennas`` alone.
+* Slew at ss on the two nets above, whose drivers are at their largest size
+  and whose paths have 0.026 and 0.2997 ns to spare, is not repaired by the
+  stage.
+* Setup at ss is +0.009 ns on this placement, against +0.149 on ``clean-5``'s.
 * No clean run of the current flow has reached the sign-off command, so the
   figures in the README are still those of ``clean-5`` and ``c5r``.

@@ -33,8 +33,11 @@ environment (`runs/repeat-1.rst`), and two clean runs of it, `clean-8` and
 That placement has less setup margin (+0.012 ns at ss before the ECO stage),
 and the ECO stage failed on it: one scan input's antenna net kept its ratio
 through three diodes, and slew at ss stayed over the limit on two nets whose
-drivers are at their largest size. Neither run reached the sign-off command,
-so nothing is signed off, and the figures below are still `clean-5`'s.
+drivers are at their largest size. A buffer beside that scan input, tried
+in the ECO stage on `clean-8`'s routed database (`c8r`), passed the antenna
+check, but the sign-off command then found the net open (routing, LVS), and
+the buffer was taken out again. So nothing is signed off, and the figures
+below are still `clean-5`'s.
 
 **RTL freeze.** The RTL was frozen at commit 265e534 (the DFE change after the
 first routed timing, on top of the second review's fixes). Since then it has
