@@ -161,6 +161,11 @@ So the antenna buffer cured the ratio by leaving the buffer's input unjoined
 to the rest of its net, which is worse than the violation, and attempt 2 was
 reverted. ``rebuilt`` compared ``c5r``'s committed views with ``c8r``'s and
 could not pass on another placement. ``runs/signoff.csv`` stays ``clean-5``'s.
+The project's own steps of ``make signoff`` were then run on ``c8r`` one by
+one, and all ten passed: the cell list on the routed netlist and on its
+damaged copy, the scan shift through all eight chains and its damaged copy,
+the four-state reset simulation and its damaged copy, the clock report, the
+targets and their damaged copy, and the area record.
 
 .. list-table::
    :header-rows: 1
