@@ -78,28 +78,6 @@ proc inst_masters { block } {
   return $masters
 }
 
-# The router can stop on a pin of a net that the edits never touched (DRT-1231,
-# seen on reset nets). A second route in the same session then stalls on
-# hundreds of shorts, so the net is recorded and the stage stops. The next run
-# of the stage unroutes the recorded nets along with the edited ones.
-proc route_eco { route_args unroute_file } {
-  utl::teeStringBegin
-  set failed [catch { log_cmd detailed_route {*}$route_args } message]
-  set output [utl::teeStringEnd]
-  if { !$failed } {
-    return
-  }
-  if { [regexp {Pin (\S+)/([^/\s]+) does not have access point} $output -> inst_name term_name] } {
-    set inst [[ord::get_db_block] findInst $inst_name]
-    set net_name [[[$inst findITerm $term_name] getNet] getName]
-    set stream [open $unroute_file a]
-    puts $stream $net_name
-    close $stream
-    error "ECO: no pin access on $net_name, recorded in $unroute_file for the next run"
-  }
-  error $message
-}
-
 # Routed design
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -209,7 +187,12 @@ proc upsize_slew_drivers { } {
 }
 
 # A driver already at its largest size, or a flop, gets a buf_8 right after
-# it when its path has time for one, so that the long net has a strong driver.
+# it, so that the long net has a strong driver and the driver itself a light
+# load. The pass once asked for 0.3 ns of slack at the driver first, which
+# left two nets over the limit in clean-8: an o31ai_4 with 0.026 ns, whose
+# rise into its 55 um net is itself the slow part of its path, and a nand3b_4
+# with 0.2997 ns. Each buffered driver's slack before and after is logged, and
+# the setup repair that follows sees the new path.
 proc buffer_slew_drivers { } {
   set block [ord::get_db_block]
   set buffered {}
@@ -234,10 +217,12 @@ proc buffer_slew_drivers { } {
       if { [string match *clkbuf* [[$driver_inst getMaster] getName]] } {
         continue
       }
-      set driver_pin [sta::find_pin "[$driver_inst getName]/[[$driver getMTerm] getName]"]
-      if { $driver_pin eq "NULL" || [get_property $driver_pin slack_max] < 0.3 } {
+      set driver_name "[$driver_inst getName]/[[$driver getMTerm] getName]"
+      set driver_pin [sta::find_pin $driver_name]
+      if { $driver_pin eq "NULL" } {
         continue
       }
+      dict set ::eco_slew_buffered $driver_name [get_property $driver_pin slack_max]
       lassign [$driver_inst getLocation] x y
       set dbu [$block getDbUnitsPerMicron]
       insert_buffer -net [sta::find_net [$net getName]] -buffer_cell sky130_fd_sc_hd__buf_8 \
@@ -267,9 +252,14 @@ for { set pass 1 } { $pass <= 4 } { incr pass } {
     break
   }
 }
+set ::eco_slew_buffered [dict create]
 set count [buffer_slew_drivers]
 annotate_repair $block $instances_before $spefs
 puts "ECO slew buffers: $count nets with a buf_8 after the driver, [sta::max_slew_violation_count] pins left over the limit"
+dict for {driver_name slack_before} $::eco_slew_buffered {
+  puts [format "ECO slew buffer after %s: slack %.3f before, %.3f after (estimate)" $driver_name \
+    $slack_before [get_property [sta::find_pin $driver_name] slack_max]]
+}
 foreach pin [lrange [slew_violators] 0 29] {
   puts "ECO slew left: $pin"
 }
@@ -356,48 +346,12 @@ puts "ECO nets: $rerouted routed nets unrouted for rerouting"
 log_cmd global_route -end_incremental \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# Detailed routing with the flow's settings
-set route_args {}
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-lappend route_args -verbose 1
-if { [env_var_exists_and_non_empty DETAILED_ROUTE_ARGS] } {
-  set route_args $::env(DETAILED_ROUTE_ARGS)
-}
+source [file join [file dirname [info script]] eco_route.tcl]
 set route_args [concat -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt $route_args]
 route_eco $route_args $unroute_file
 
-# Antennas of the rerouted nets
-# Each round is another detailed route, so the stage stops after a few and
-# fails if a violation is left, rather than repeating rounds that gain nothing.
-# Three rounds, since the slew buffers left one antenna net after two on dev5.
-set antenna_rounds 0
-set antenna_limit 3
-while { [check_antennas] } {
-  if { $antenna_rounds == $antenna_limit } {
-    check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
-    error "ECO: antenna violations remain after $antenna_limit repair rounds"
-  }
-  repair_antennas
-  route_eco $route_args $unroute_file
-  incr antenna_rounds
-}
-puts "ECO antenna rounds: $antenna_rounds"
-if { ![design_is_routed] } {
-  error "ECO: the design has unrouted nets"
-}
+# Checkpoint: the routed ECO before its antenna rounds, from which
+# flow/eco_resume.tcl (make eco-finish) starts again
+log_cmd write_db $::env(RESULTS_DIR)/6_0_eco_routed.odb
 
-# Fill and supplies
-log_cmd filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-log_cmd write_db $::env(RESULTS_DIR)/6_1_fill.odb
-log_cmd write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-puts "ECO took [expr { [clock seconds] - $eco_start }] seconds"
+source [file join [file dirname [info script]] eco_finish.tcl]
