@@ -30,7 +30,7 @@ ORFS := $(FLOW_ENV) $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$
         WORK_HOME=$(HERE)/build/flow FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) FFE_TAPS=$(FFE_TAPS)
 
 .PHONY: all ci cases model-test bench bench-open function cell-list synth floorplan place cts route \
-        finish extract eco eco-finish views views-abstract views-sdc views-commit signoff signoff-run check-cells check-cells-routed check-cells-fails check-floorplan \
+        finish extract eco views views-abstract views-sdc views-commit signoff signoff-run check-cells check-cells-routed check-cells-fails check-floorplan \
         check-floorplan-fails early clock-report targets targets-fails scan-shift scan-shift-fails reset-sim reset-sim-rtl reset-sim-fails \
         report-placed picture area-record clean
 
@@ -110,16 +110,6 @@ eco:
 	    ECO_SPEF_FAST=$(HERE)/$(EXTRACT)/parasitics/ff_n40C_1v95.spef && break; \
 	  test -s $(FINAL)/6_0_eco_unroute.txt || exit 1; \
 	done
-	test -f $(FINAL)/6_1_fill.odb
-	$(ORFS) FLOW_VARIANT=$(FINAL_VARIANT) do-6_report do-gds
-	cp $(FINAL)/6_1_fill.sdc $(FINAL)/6_final.sdc
-
-# the ECO stage again from its checkpoint before the antenna rounds
-eco-finish:
-	test -f $(FINAL)/6_0_eco_routed.odb
-	rm -f $(FINAL)/6_1_fill.odb
-	$(ORFS) run FLOW_VARIANT=$(FINAL_VARIANT) RUN_SCRIPT=$(HERE)/flow/eco_resume.tcl \
-	  RUN_LOG_NAME_STEM=6_0_eco_finish ECO_SOURCE=$(HERE)/$(RESULTS)
 	test -f $(FINAL)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=$(FINAL_VARIANT) do-6_report do-gds
 	cp $(FINAL)/6_1_fill.sdc $(FINAL)/6_final.sdc

@@ -1,6 +1,7 @@
 # Post-route repair of a routed variant (ECO_SOURCE) into 6_1_fill of RESULTS_DIR
 source $::env(SCRIPTS_DIR)/load.tcl
 set eco_start [clock seconds]
+set ::eco_dir [file dirname [file normalize [info script]]]
 
 proc report_eco_state { title } {
   puts "== $title"
@@ -113,9 +114,6 @@ source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 
 log_cmd remove_fillers
-set masters_before [inst_masters $block]
-set places_before [net_pin_places $block]
-set instances_before [net_instances $block]
 
 # Slew at the diodes
 # The diodes load their nets after the last repair before routing. Each
@@ -234,124 +232,207 @@ proc buffer_slew_drivers { } {
   return [llength $buffered]
 }
 
-# Repair
-# The session starts with the extraction alone, so a net that repair makes
-# has no parasitics (EST-0027), and the resizer drops the parasitics of nets
-# whose cells it resizes. Each step is therefore followed by annotate_repair,
-# which reads the extraction again and estimates the nets that the step made
-# or split. Setup repair only resizes and swaps pins, since nets made by
-# buffering or cloning are unseen until the step ends, and a removed buffer
-# stops the open incremental route (GRT-0703).
-set setup_moves {-skip_buffering -skip_gate_cloning -skip_buffer_removal}
-log_cmd global_route -start_incremental
-for { set pass 1 } { $pass <= 4 } { incr pass } {
-  set count [upsize_slew_drivers]
-  annotate_repair $block $instances_before $spefs
-  puts "ECO slew pass $pass: $count drivers one size up, [sta::max_slew_violation_count] pins left over the limit"
-  if { $count == 0 } {
-    break
-  }
-}
-set ::eco_slew_buffered [dict create]
-set count [buffer_slew_drivers]
-annotate_repair $block $instances_before $spefs
-puts "ECO slew buffers: $count nets with a buf_8 after the driver, [sta::max_slew_violation_count] pins left over the limit"
-dict for {driver_name slack_before} $::eco_slew_buffered {
-  puts [format "ECO slew buffer after %s: slack %.3f before, %.3f after (estimate)" $driver_name \
-    $slack_before [get_property [sta::find_pin $driver_name] slack_max]]
-}
-foreach pin [lrange [slew_violators] 0 29] {
-  puts "ECO slew left: $pin"
-}
-est::set_parasitics_src placement
-set_dont_touch [all_registers -cells]
-repair_timing_helper -setup {*}$setup_moves
-annotate_repair $block $instances_before $spefs
-unset_dont_touch [all_registers -cells]
-repair_timing_helper -hold
-annotate_repair $block $instances_before $spefs
-report_eco_state "after repair, new nets estimated"
-
-# Legalize the new and resized cells only
-set masters_after [inst_masters $block]
-set added 0
-set resized 0
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { ![dict exists $masters_before $name] } {
-    incr added
-  } elseif { [dict get $masters_before $name] ne [dict get $masters_after $name] } {
-    incr resized
-  } elseif { [$inst getPlacementStatus] eq "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-set removed [expr { [dict size $masters_before] + $added - [dict size $masters_after] }]
-puts "ECO cells: $added added, $resized resized, $removed removed"
-
-source [file join [file dirname [info script]] tie_padding.tcl]
-log_cmd detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# Net names that equal an instance name
-# insert_buffer names a buffer and its net from one counter, and sign-off's
-# extraction lost nets whose name was also an instance's, so such a net takes
-# a suffix before it is routed.
-foreach net [$block getNets] {
-  set name [$net getName]
-  if { [$block findInst $name] ne "NULL" } {
-    $net rename ${name}_net
-    puts "ECO: net $name renamed ${name}_net"
-  }
-}
-
-# Wires of nets whose pins changed or moved, and of nets that stopped an
-# earlier run of this stage
+source [file join $::eco_dir eco_route.tcl]
+set route_args [concat -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt $route_args]
 set unroute_file $::env(RESULTS_DIR)/6_0_eco_unroute.txt
-set unroute {}
-if { [file exists $unroute_file] } {
-  set stream [open $unroute_file]
-  set unroute [split [string trim [read $stream]] "\n"]
-  close $stream
-}
-# The router lost the pin access of three reset nets in turn, each untouched
-# but crossed by new repair wires, so every net to an asynchronous reset or
-# set pin is routed again with the edited ones.
-foreach net [$block getNets] {
-  foreach iterm [$net getITerms] {
-    if { [[$iterm getMTerm] getName] in {RESET_B SET_B} } {
-      lappend unroute [$net getName]
+
+# One round: repair on the parasitics in spefs, legalize, route the changed
+# nets again, then the antenna rounds of the rerouted nets.
+proc eco_round { round spefs } {
+  global route_args unroute_file
+  set block [ord::get_db_block]
+  puts "== ECO round $round"
+  set masters_before [inst_masters $block]
+  set places_before [net_pin_places $block]
+  set instances_before [net_instances $block]
+
+  # Repair
+  # The session starts with the extraction alone, so a net that repair makes
+  # has no parasitics (EST-0027), and the resizer drops the parasitics of nets
+  # whose cells it resizes. Each step is therefore followed by annotate_repair,
+  # which reads the extraction again and estimates the nets that the step made
+  # or split. Setup repair only resizes and swaps pins, since nets made by
+  # buffering or cloning are unseen until the step ends, and a removed buffer
+  # stops the open incremental route (GRT-0703).
+  set setup_moves {-skip_buffering -skip_gate_cloning -skip_buffer_removal}
+  log_cmd global_route -start_incremental
+  for { set pass 1 } { $pass <= 4 } { incr pass } {
+    set count [upsize_slew_drivers]
+    annotate_repair $block $instances_before $spefs
+    puts "ECO slew pass $pass: $count drivers one size up, [sta::max_slew_violation_count] pins left over the limit"
+    if { $count == 0 } {
       break
     }
   }
-}
-set places_after [net_pin_places $block]
-set rerouted 0
-dict for {name pins} $places_after {
-  if { [dict exists $places_before $name] && [dict get $places_before $name] eq $pins
-       && $name ni $unroute } {
-    continue
+  set ::eco_slew_buffered [dict create]
+  set count [buffer_slew_drivers]
+  annotate_repair $block $instances_before $spefs
+  puts "ECO slew buffers: $count nets with a buf_8 after the driver, [sta::max_slew_violation_count] pins left over the limit"
+  dict for {driver_name slack_before} $::eco_slew_buffered {
+    puts [format "ECO slew buffer after %s: slack %.3f before, %.3f after (estimate)" $driver_name \
+      $slack_before [get_property [sta::find_pin $driver_name] slack_max]]
   }
-  set wire [[$block findNet $name] getWire]
-  if { $wire ne "NULL" } {
-    odb::dbWire_destroy $wire
-    incr rerouted
+  foreach pin [lrange [slew_violators] 0 29] {
+    puts "ECO slew left: $pin"
   }
+  est::set_parasitics_src placement
+  set_dont_touch [all_registers -cells]
+  repair_timing_helper -setup {*}$setup_moves
+  annotate_repair $block $instances_before $spefs
+  unset_dont_touch [all_registers -cells]
+  repair_timing_helper -hold
+  annotate_repair $block $instances_before $spefs
+  report_eco_state "round $round: after repair, new nets estimated"
+
+  # Legalize the new and resized cells only
+  set masters_after [inst_masters $block]
+  set added 0
+  set resized 0
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $masters_before $name] } {
+      incr added
+    } elseif { [dict get $masters_before $name] ne [dict get $masters_after $name] } {
+      incr resized
+    } elseif { [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set removed [expr { [dict size $masters_before] + $added - [dict size $masters_after] }]
+  puts "ECO cells: $added added, $resized resized, $removed removed"
+
+  source [file join $::eco_dir tie_padding.tcl]
+  log_cmd detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Net names that equal an instance name
+  # insert_buffer names a buffer and its net from one counter, and sign-off's
+  # extraction lost nets whose name was also an instance's, so such a net takes
+  # a suffix before it is routed.
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if { [$block findInst $name] ne "NULL" } {
+      $net rename ${name}_net
+      puts "ECO: net $name renamed ${name}_net"
+    }
+  }
+
+  # Wires of nets whose pins changed or moved, and of nets that stopped an
+  # earlier run of this stage
+  set unroute {}
+  if { [file exists $unroute_file] } {
+    set stream [open $unroute_file]
+    set unroute [split [string trim [read $stream]] "\n"]
+    close $stream
+  }
+  # The router lost the pin access of three reset nets in turn, each untouched
+  # but crossed by new repair wires, so every net to an asynchronous reset or
+  # set pin is routed again with the edited ones.
+  foreach net [$block getNets] {
+    foreach iterm [$net getITerms] {
+      if { [[$iterm getMTerm] getName] in {RESET_B SET_B} } {
+        lappend unroute [$net getName]
+        break
+      }
+    }
+  }
+  set places_after [net_pin_places $block]
+  set rerouted 0
+  dict for {name pins} $places_after {
+    if { [dict exists $places_before $name] && [dict get $places_before $name] eq $pins
+         && $name ni $unroute } {
+      continue
+    }
+    set wire [[$block findNet $name] getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+  }
+  puts "ECO nets: $rerouted routed nets unrouted for rerouting"
+  log_cmd global_route -end_incremental \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+
+  route_eco $route_args $unroute_file
+  source [file join $::eco_dir eco_antenna.tcl]
 }
-puts "ECO nets: $rerouted routed nets unrouted for rerouting"
-log_cmd global_route -end_incremental \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-source [file join [file dirname [info script]] eco_route.tcl]
-set route_args [concat -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt $route_args]
-route_eco $route_args $unroute_file
+# In-session extraction of the routed result
+# The repair of a round sees the nets that it makes or reroutes only as
+# placement estimates. In clean-9 one round ended at +0.009 ns at its
+# estimate and -0.012 on sign-off's extraction (the new buf_8 after an
+# o31ai_4), and a net that the antenna round rerouted from met2 up, with a
+# third diode, ended 0.0066 ns over the slew limit. So the routed result is
+# extracted with the kit's OpenRCX rules for each corner (max at the slow
+# corner, min at the fast one), and a second round repairs on that.
+proc extract_corners { } {
+  if { ![info exists ::eco_rcx_corner] } {
+    define_process_corner -ext_model_index 0 X
+    set ::eco_rcx_corner 1
+  }
+  set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+  set spefs [dict create]
+  foreach corner $::env(CORNERS) {
+    set rules [dict get {slow max fast min} $corner]
+    set spef $::env(RESULTS_DIR)/6_0_eco_$corner.spef
+    log_cmd extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
+    log_cmd write_spef $spef
+    dict set spefs $corner $spef
+  }
+  dict for {corner spef} $spefs {
+    log_cmd read_spef -corner $corner $spef
+  }
+  return $spefs
+}
 
-# Checkpoint: the routed ECO before its antenna rounds, from which
-# flow/eco_resume.tcl (make eco-finish) starts again
-log_cmd write_db $::env(RESULTS_DIR)/6_0_eco_routed.odb
+proc eco_misses { } {
+  set misses 0
+  foreach corner $::env(CORNERS) {
+    if { [sta::worst_slack -max -corner $corner] < 0 || [sta::worst_slack -min -corner $corner] < 0 } {
+      incr misses
+    }
+  }
+  foreach check {slew capacitance} {
+    sta::max_${check}_check_slack
+    incr misses [sta::max_${check}_violation_count]
+  }
+  return $misses
+}
 
-source [file join [file dirname [info script]] eco_finish.tcl]
+# Rounds
+# The repair targets a little setup slack beyond zero, since the rerouted
+# nets move between the estimate and the extraction.
+set ::env(SETUP_SLACK_MARGIN) 0.02
+set eco_round_limit 2
+set round 1
+while { 1 } {
+  eco_round $round $spefs
+  set spefs [extract_corners]
+  report_eco_state "round $round: routed, in-session extraction"
+  set misses [eco_misses]
+  if { $misses == 0 } {
+    break
+  }
+  if { $round == $eco_round_limit } {
+    utl::warn FLW 944 "ECO: $misses misses left after $round rounds at the in-session extraction; sign-off judges them."
+    break
+  }
+  incr round
+}
+if { ![design_is_routed] } {
+  error "ECO: the design has unrouted nets"
+}
+
+# Fill and supplies
+log_cmd filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+log_cmd write_db $::env(RESULTS_DIR)/6_1_fill.odb
+log_cmd write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+puts "ECO took [expr { [clock seconds] - $eco_start }] seconds"

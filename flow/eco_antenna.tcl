@@ -1,6 +1,5 @@
-# End of the ECO stage on the routed design: antenna rounds, fill, supplies and
-# the database. Sourced by flow/eco.tcl after its detailed route, and by
-# flow/eco_resume.tcl from the checkpoint 6_0_eco_routed.odb.
+# Antenna rounds of the ECO stage, sourced by each of its rounds in flow/eco.tcl
+# after the detailed route, with route_args and unroute_file set.
 
 # Antennas of the rerouted nets
 # Each round is another detailed route, so the stage stops after a few and
@@ -25,15 +24,3 @@ while { [check_antennas] } {
   incr antenna_rounds
 }
 puts "ECO antenna rounds: $antenna_rounds"
-if { ![design_is_routed] } {
-  error "ECO: the design has unrouted nets"
-}
-
-# Fill and supplies
-log_cmd filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-log_cmd write_db $::env(RESULTS_DIR)/6_1_fill.odb
-log_cmd write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-puts "ECO took [expr { [clock seconds] - $eco_start }] seconds"
