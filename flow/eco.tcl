@@ -369,21 +369,32 @@ proc eco_round { round spefs } {
 # o31ai_4), and a net that the antenna round rerouted from met2 up, with a
 # third diode, ended 0.0066 ns over the slew limit. So the routed result is
 # extracted with the kit's OpenRCX rules for each corner (max at the slow
-# corner, min at the fast one), and a second round repairs on that.
-proc extract_corners { } {
-  if { ![info exists ::eco_rcx_corner] } {
-    define_process_corner -ext_model_index 0 X
-    set ::eco_rcx_corner 1
-  }
+# corner, min at the fast one), and a second round repairs on that. The
+# extraction reads a copy of the database in a process of its own, since
+# extract_parasitics drops the router's patches from the database that it
+# reads: on clean-10b, with the extraction in the session, the sign-off
+# command found 766 met3 minimum-area violations.
+proc extract_corners { round } {
+  set odb $::env(RESULTS_DIR)/6_0_eco_round$round.odb
+  log_cmd write_db $odb
   set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
   set spefs [dict create]
   foreach corner $::env(CORNERS) {
     set rules [dict get {slow max fast min} $corner]
     set spef $::env(RESULTS_DIR)/6_0_eco_$corner.spef
-    log_cmd extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
-    log_cmd write_spef $spef
+    set log $::env(LOG_DIR)/6_0_eco_extract_round${round}_$corner.log
+    set ::env(ECO_EXTRACT_ODB) $odb
+    set ::env(ECO_EXTRACT_RULES) $rules_dir/rules.openrcx.sky130A.$rules.calibre
+    set ::env(ECO_EXTRACT_SPEF) $spef
+    file delete $spef
+    if { [catch { exec openroad -exit -no_init -no_splash \
+                    [file join $::eco_dir eco_extract.tcl] >& $log } message]
+         || ![file exists $spef] } {
+      error "ECO: extraction at $corner failed, see $log: $message"
+    }
     dict set spefs $corner $spef
   }
+  file delete $odb
   dict for {corner spef} $spefs {
     log_cmd read_spef -corner $corner $spef
   }
@@ -412,7 +423,7 @@ set eco_round_limit 2
 set round 1
 while { 1 } {
   eco_round $round $spefs
-  set spefs [extract_corners]
+  set spefs [extract_corners $round]
   report_eco_state "round $round: routed, in-session extraction"
   set misses [eco_misses]
   if { $misses == 0 } {
