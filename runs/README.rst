@@ -185,6 +185,33 @@ The records below explain the runs that decided something.
      - 0
      - 0
      - -
+   * - ``close-6`` (``clean-9``, ECO of b981c8a)
+     - 203f982 (flow b981c8a)
+     - ECO stage, views and a whole sign-off run on the layout of ``clean-8``
+     - -0.012
+     - -0.015
+     - +0.049
+     - 0
+     - 0
+     - 745,515 (49%)
+   * - ``close-6`` (``clean-10b``)
+     - 203f982 (flow 90b61b1)
+     - two-round ECO stage with an in-session extraction, views, sign-off run stopped in ``drc``
+     - +0.041
+     - 0
+     - +0.068
+     - 0
+     - (router: 766 met3 min-area)
+     - -
+   * - ``close-6`` (``clean-10c``)
+     - 203f982 (flow 1ba1d9e)
+     - ``make signoff`` complete, SIGNOFF PASS
+     - +0.041
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - 745,560 (49%)
    * - ``trial-3``
      - 203f982
      - trial synthesis only (``flow/area_trials.sh``)
@@ -255,6 +282,12 @@ Records
   net that three diodes don't cure, and leaves slew at ss on two nets. A
   buffer beside the pin (``c8r``) passed the antenna check but left the net
   open in sign-off's routing and LVS checks, and was reverted.
+* ``close-6.rst``: the same layout in a new session (``clean-9``); the
+  antenna net cured by diode reroutes from met2 up, slew by a buffer after
+  every driver at its largest size, and the misses that the first round's
+  estimates hid caught by an extraction in a process of its own and a second
+  round; ``clean-10c``, ``make signoff`` at 1ba1d9e on flow databases built
+  from a clean clone of ef7840d, ends in SIGNOFF PASS.
 * ``trial-2.rst``: the trial synthesis of the area document on the RTL
   with the stage-7 candidates completed ahead of the select; 66,164 cells at
   12 taps, the planned size until ``trial-3``.
