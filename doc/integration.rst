@@ -129,14 +129,14 @@ drop comes out of the chip's share.
    * - VDD
      - 0.19%
      - 2.81% (50.6 mV)
-     - ``clean-5``
+     - ``clean-10c``
    * - VSS
      - 0.18%
      - 2.82% (50.8 mV)
-     - ``clean-5``
+     - ``clean-10c``
 
 The block's figures are the sign-off's static analysis at the workload's
-80.2 mW (tt_025C_1v80, about 44.5 mA), with each SRAM taken at 5 mW and the
+79.9 mW (tt_025C_1v80, about 44.4 mA), with each SRAM taken at 5 mW and the
 supplies fed only at the edge pins. They are estimates, since the SRAM views
 are typical only (see SRAM views). The workload is one bench case. At a
 higher activity the block draws more, and its own drop grows with it.
@@ -179,10 +179,9 @@ Insertion delay and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The figures are from ``make clock-report`` on the routed design of
-``clean-5`` with the flow's SPEF, over the registers and SRAM clock pins of
-each clock. Its RTL is that of 203f982, the RTL as it stands, and its tree is
-the one that the committed views describe (the ECO stage since does not touch
-the tree).
+``clean-10c`` (after the ECO stage) with the flow's SPEF, over the registers
+and SRAM clock pins of each clock. Its RTL is that of 203f982, the RTL as it
+stands, and its tree is the one that the committed views describe.
 
 .. list-table::
    :header-rows: 1
@@ -195,33 +194,35 @@ the tree).
      - run
    * - ``sym_clk``
      - ss_100C_1v60
-     - 3.541 to 4.424
-     - 3.863
-     - 0.882
-     - ``clean-5``
+     - 3.558 to 4.444
+     - 3.865
+     - 0.886
+     - ``clean-10c``
    * - ``sym_clk``
      - ff_n40C_1v95
-     - 1.415 to 1.735
-     - 1.542
-     - 0.320
-     - ``clean-5``
+     - 1.422 to 1.754
+     - 1.543
+     - 0.332
+     - ``clean-10c``
    * - ``sys_clk``
      - ss_100C_1v60
-     - 1.216 to 1.235
-     - 1.223
-     - 0.019
-     - ``clean-5``
+     - 1.190 to 1.216
+     - 1.206
+     - 0.027
+     - ``clean-10c``
    * - ``sys_clk``
      - ff_n40C_1v95
-     - 0.496 to 0.505
-     - 0.500
-     - 0.009
-     - ``clean-5``
+     - 0.485 to 0.498
+     - 0.492
+     - 0.013
+     - ``clean-10c``
 
-The port registers lay within 0.108 ns of their clock's mean arrival at ss
-and within 0.038 ns at ff, against the 0.5 ns (``sym_clk``) and 0.6 ns
-(``sys_clk``) that the sign-off allows a block with macros. The six SRAM
-clock pins arrived within 0.321 ns of the mean at ss and 0.163 ns at ff.
+The port registers lay within 0.100 ns of their clock's mean arrival at ss
+and within 0.048 ns at ff in this report; the sign-off command, on its own
+extraction, gave 0.257 ns at ss and 0.088 ns at ff for ``sym_clk``, against
+the 0.5 ns (``sym_clk``) and 0.6 ns (``sys_clk``) that it allows a block with
+macros. The six SRAM clock pins arrived within 0.453 ns of the mean at ss and
+0.206 ns at ff.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -402,8 +403,8 @@ none. DRC and LVS see the SRAMs as the kit's black boxes.
 
 The slack of paths into and out of the SRAMs is therefore no better than
 these assumptions. In ``signoff-1`` hold at the snapshot RAM's ``din0[0]``
-missed by 3.5 ps at ff. In ``clean-5`` hold is met everywhere, by
-0.047 ns at ff at worst. We did not list the SRAM paths' own margins there.
+missed by 3.5 ps at ff. In ``clean-10c`` hold is met everywhere, by
+0.068 ns at ff at worst. We did not list the SRAM paths' own margins there.
 
 Hand-off views
 --------------
@@ -476,7 +477,8 @@ words and synchronizer stages, so they apply to the block's own netlist and
 not to the abstract. For the chip they record the budgets that the block was
 timed against.
 
-The committed views, read as the chip will read them (``c5r``):
+The committed views, read as the chip will read them (``clean-10b``, whose
+built views equal the committed ones byte for byte):
 
 * The LEF has the 94 signal and clock pins on the edges and layers given under
   Signal pins (met3 on the west and east edges, met2 on the north edge) and
@@ -487,13 +489,15 @@ The committed views, read as the chip will read them (``c5r``):
   outputs the diffusion area of its driver (0.446 to 1.337 um2). No input
   has a diode inside the block, and the LEF gives no partial metal areas, so
   the chip's antenna check counts only the wire on its own side of the pin.
-* At ss, ``rx_valid`` may arrive up to 1.23 ns after the ``sym_clk`` edge at
-  the pin that captures it and must be held 1.85 ns after it, and
-  ``dec_valid`` changes 6.60 to 6.75 ns after the edge for loads up to 18 fF.
-  With the budgets counted from the mean arrival of 3.68 ns, both sides keep
-  about 5.0 ns before the chip's own uncertainty.
-* ``cfg_in_data`` needs 1.22 ns of setup and no hold against ``sys_clk``.
-* ``scan_en`` needs up to 21.2 ns of setup before a ``sym_clk`` edge at ss,
+* At ss, ``rx_valid`` may arrive up to 1.25 ns after the ``sym_clk`` edge at
+  the pin that captures it and must be held 1.92 ns after it, and
+  ``dec_valid`` changes 7.11 to 7.22 ns after the edge for loads up to 18 fF.
+  With the budgets counted from the mean arrival of 3.83 ns, the chip keeps
+  4.92 ns on ``rx_valid`` and 4.71 ns on ``dec_valid`` before its own
+  uncertainty.
+* ``cfg_in_data`` needs up to 2.60 ns of setup (bit 15) and no hold against
+  ``sys_clk``.
+* ``scan_en`` needs up to 24.6 ns of setup before a ``sym_clk`` edge at ss,
   because it reaches all 5,499 flops. That fits the 50 ns shift period, and in
   ``func`` the pin is held by case analysis.
 
@@ -503,8 +507,8 @@ copies the LEF, the three models and the two mode files to ``views/``, and it
 refuses any file whose first line names a stage other than ``6_final``. The
 sign-off's rebuilt check then compares each committed view with the one just
 built, and Liberty figures may differ by 1% or 0.5 ps. The committed views
-come from ``c5r``, the ECO stage of the current commit run on ``clean-5``'s
-routed database (``runs/close-4.rst``). The mode files name the register
+come from the two-round ECO stage of fd8e630 run on ``clean-9``'s routed
+database, and ``clean-10b`` rebuilt them equal (``runs/close-6.rst``). The mode files name the register
 nearest the mean clock arrival as the reference pin of the port delays, so any
 change to the routed design changes them, and the views are committed again
 after it.

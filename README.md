@@ -9,35 +9,41 @@ captured S2 pilot, and a per-block SNR estimator that picks one of eight modes.
 It is one flat level, `bluetail_eq`, on sky130_fd_sc_hd with the fab's
 restricted cell list and six OpenRAM macros.
 
-![routed layout](runs/close-4.png)
+![routed layout](runs/close-6.png)
 
-*Run `clean-5` (`make signoff` from a clean clone of 3cd5dd0), after the ECO stage: the six SRAMs (grey) in their two rows, flops
+*Run `clean-10c` (`make signoff` at 1ba1d9e, `runs/close-6.rst`), after the ECO stage: the six SRAMs (grey) in their two rows, flops
 coloured by unit (FFE red, DFE orange, trainer blue, correlator green, SNR
 magenta, control cyan, link yellow) and other cells light grey.*
 
-**Status: not signed off.** The latest clean run that reached the sign-off
-command, `clean-5`, is `make signoff`
-from a clean clone of 3cd5dd0 beside the project (`runs/close-4.rst`). It ended
-in SIGNOFF OPEN with 29 checks passing, among them setup (+0.149 ns), hold
-(+0.047 ns), clocks, antennas, DRC, LVS, IR, gate simulation and the faults of
-the project's own checks, and all 14 of the project's own steps passed. Slew
-at ss failed on 25 pins of one net whose driver is at its largest size, and no
-hand-off view had been committed (`rebuilt`). The ECO stage now buffers such a
-driver. Run again on `clean-5`'s routed database (`c5r`), it left no slew
-miss in the sign-off command's whole run, and that run's views are committed.
+**Status: SIGNOFF PASS in `clean-10c`; not yet from a clean clone of the
+current commit.** `clean-10c` is `make signoff` at 1ba1d9e in the clone
+`/work/clean-10` beside the project, so `lock` was compared. Its `flow` step
+found every stage up to date: the flow's databases through `6_final` had been
+built in that clone from a clean clone of ef7840d, whose flow inputs are those
+of 1ba1d9e (only the ECO scripts and the views differ), and they are equal
+byte for byte to those of `clean-9`, a clean clone of 25770f1. The sign-off
+extraction, the ECO stage, the views, the sign-off command and the project's
+own checks ran at 1ba1d9e, on 12 threads in place of the 6 and 8 that
+`make signoff` uses by default. The sign-off command ended in SIGNOFF PASS,
+31 checks passing (`frozen`, `levels` and `record` not applicable), among
+them `lock`, `rebuilt` (the six committed views equal to the rebuilt ones),
+setup (+0.041 ns at ss), hold (+0.068 ns at ff), slew, antennas, DRC, LVS,
+IR, gate simulation, mutants and the nine faults of the project's own checks.
+All 15 steps of `make signoff` passed, the project's own checks among them
+(the cell list on every netlist, the scan shift through all eight chains, the
+four-state reset simulation, the clock report, the targets, each also failing
+on its damaged copy, and the area record).
+A `make signoff` from a clean clone of the current commit has not been run;
+it is the release run of 1.0 and comes next (`runs/close-6.rst`).
 
-Clean clones did not repeat `clean-5`'s placement, so its committed views
-could never match a rebuild. Every flow step now runs in a fixed process
-environment (`runs/repeat-1.rst`), and two clean runs of it, `clean-8` and
-`clean-8b`, built the same layout through extraction (`runs/close-5.rst`).
-That placement has less setup margin (+0.012 ns at ss before the ECO stage),
-and the ECO stage failed on it: one scan input's antenna net kept its ratio
-through three diodes, and slew at ss stayed over the limit on two nets whose
-drivers are at their largest size. A buffer beside that scan input, tried
-in the ECO stage on `clean-8`'s routed database (`c8r`), passed the antenna
-check, but the sign-off command then found the net open (routing, LVS), and
-the buffer was taken out again. So nothing is signed off, and the figures
-below are still `clean-5`'s.
+The way there (`runs/close-6.rst`): on the layout of the fixed flow
+environment the ECO stage failed in `close-5`. Its antenna rounds now route
+each net that gets a diode from met2 up, which cured the scan input that
+three diodes on met1 had not; its slew pass buffers every driver at its
+largest size; and it extracts its routed result in a process of its own
+and repairs a second round on that extraction, which took the first round's
+-0.012 ns and 9 slew pins at ss (as the sign-off command had measured them)
+to +0.041 ns and none.
 
 **RTL freeze.** The RTL was frozen at commit 265e534 (the DFE change after the
 first routed timing, on top of the second review's fixes). Since then it has
@@ -58,20 +64,20 @@ change needs the same.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| symbol clock | 80 MHz (12.5 ns) at ss_100C_1v60, 0.33 ns setup uncertainty, 5% OCV | met in both modes, +0.149 ns at ss (sign-off's extraction, after the ECO stage) | `clean-5`, 3cd5dd0 (RTL 203f982) |
-| system clock | 50 MHz (20 ns) | met in both modes | `clean-5`, 3cd5dd0 |
-| hold | 50 ps uncertainty, at ss and ff | met, +0.047 ns at ff after the ECO stage (+0.045 before it) | `clean-5`, 3cd5dd0 |
-| port budgets | rx 5.0 ns in, dec 4.4 ns out, cfg 10 ns each way, from the mean clock arrival | met (`sdc`, `constrained`, `slack` items of the ports pass); port registers within 0.108 ns of the mean arrival at ss | `clean-5`, 3cd5dd0 |
-| latency | at most 8 symbol clocks, same in every mode and across swaps | 8 (`bench_latency_cycles`) in every bench run, RTL and final netlist | `clean-5`, 3cd5dd0 |
-| throughput | one symbol per clock | 1000 decisions per 1000 cycles (`bench_symbols_per_kcycle`), which the mode table turns into 265.0 Mb/s of payload in mode 7 | `clean-5`, 3cd5dd0 |
-| modes | func and 20 MHz shift, full scan, clock gating | both modes timed; 8 chains shift through in the gate-level scan simulation of the final netlist; 4 clock gates | `clean-5`, 3cd5dd0 |
-| cell list | zero off-list instances at every stage | zero at every stage from synthesis to the ECO's routed database | `clean-5`, 3cd5dd0 |
-| size | about 37,000 cells (estimate), `FFE_TAPS` 12 to 20 | 65,002 cells synthesized at `FFE_TAPS` = 12 (sign-off's count, without the six SRAMs); `size` passes; planned size 65,002 cells from trial synthesis, sign-off ceiling 74,000 (twice the estimate), which 16 and 20 taps exceed (74,683 and 83,458 cells) | `clean-5`, 3cd5dd0; planned size `trial-3`, 380801a (RTL of 203f982) |
-| outline | 2:1, long axis west to east, 46% starting utilization | die 2930.66 x 1487.84 um (4,360,353 um2, within the 4,365,000 goal), core 2910.42 x 1455.20 um, 46.5% at start, 49.2% routed | `clean-5`, 3cd5dd0 |
-| layers | met1 to met5 | met1 to met5 | `clean-5`, 3cd5dd0 |
-| IR drop | within 3% per rail, each SRAM at 5 mW | 0.19% VDD, 0.18% VSS at the workload's 80.2 mW (tt), fed only at the edge pins on met5; estimates, since the SRAM views are typical only | `clean-5`, 3cd5dd0 |
-| DRC, LVS | the kit's decks, no marker | both pass (SRAMs as the kit's black boxes, density not checked) | `clean-5`, 3cd5dd0 |
-| sign-off | SIGNOFF PASS | not reached: `clean-5` ended in SIGNOFF OPEN with 29 checks passing, slew at ss (25 pins on one net, 0.527 ns at worst) and `rebuilt` (no view committed then) open; the ECO stage rerun on its database (`c5r`) passes slew, and its views are committed; no clean run of the current commit yet | `clean-5`, 3cd5dd0; `c5r`, 035000b |
+| symbol clock | 80 MHz (12.5 ns) at ss_100C_1v60, 0.33 ns setup uncertainty, 5% OCV | met in both modes, +0.041 ns at ss (sign-off's extraction, after the ECO stage) | `clean-10c`, 1ba1d9e (RTL 203f982) |
+| system clock | 50 MHz (20 ns) | met in both modes | `clean-10c`, 1ba1d9e |
+| hold | 50 ps uncertainty, at ss and ff | met, +0.068 ns at ff after the ECO stage (+0.028 before it) | `clean-10c`, 1ba1d9e |
+| port budgets | rx 5.0 ns in, dec 4.4 ns out, cfg 10 ns each way, from the mean clock arrival | met (`sdc`, `constrained`, `slack` items of the ports pass); port registers within 0.257 ns (`sym_clk`) and 0.015 ns (`sys_clk`) of the mean arrival at ss | `clean-10c`, 1ba1d9e |
+| latency | at most 8 symbol clocks, same in every mode and across swaps | 8 (`bench_latency_cycles`) in every bench run, RTL and final netlist | `clean-10c`, 1ba1d9e |
+| throughput | one symbol per clock | 1000 decisions per 1000 cycles (`bench_symbols_per_kcycle`), which the mode table turns into 265.0 Mb/s of payload in mode 7 | `clean-10c`, 1ba1d9e |
+| modes | func and 20 MHz shift, full scan, clock gating | both modes timed; 8 chains shift through in the gate-level scan simulation of the final netlist; 4 clock gates | `clean-10c`, 1ba1d9e |
+| cell list | zero off-list instances at every stage | zero at every stage from synthesis to the ECO's routed database | `clean-10c`, 1ba1d9e |
+| size | about 37,000 cells (estimate), `FFE_TAPS` 12 to 20 | 65,002 cells synthesized at `FFE_TAPS` = 12 (sign-off's count, without the six SRAMs); `size` passes; planned size 65,002 cells from trial synthesis, sign-off ceiling 74,000 (twice the estimate), which 16 and 20 taps exceed (74,683 and 83,458 cells) | `clean-10c`, 1ba1d9e; planned size `trial-3`, 380801a (RTL of 203f982) |
+| outline | 2:1, long axis west to east, 46% starting utilization | die 2930.66 x 1487.84 um (4,360,353 um2, within the 4,365,000 goal), core 2910.42 x 1455.20 um, 46.5% at start, 49.1% routed | `clean-10c`, 1ba1d9e |
+| layers | met1 to met5 | met1 to met5 | `clean-10c`, 1ba1d9e |
+| IR drop | within 3% per rail, each SRAM at 5 mW | 0.19% VDD, 0.18% VSS at the workload's 79.9 mW (tt), fed only at the edge pins on met5; estimates, since the SRAM views are typical only | `clean-10c`, 1ba1d9e |
+| DRC, LVS | the kit's decks, no marker | both pass (SRAMs as the kit's black boxes, density not checked) | `clean-10c`, 1ba1d9e |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks passing, in `make signoff` at 1ba1d9e on flow databases built from a clean clone of ef7840d (same flow inputs); the run from a clean clone of the current commit is still to come | `clean-10c`, 1ba1d9e |
 
 ## Running it
 
@@ -92,7 +98,9 @@ The whole sign-off, which takes hours and runs outside CI:
 It rebuilds from the checkout through clock tree, routing, fill and GDS
 (`make finish`), extracts the routed design with the sign-off command
 (`make extract`), repairs it on that extraction in the post-route ECO stage
-(`make eco`, at most three antenna rounds), writes the hand-off views to `build/views` (`make views`: GDS,
+(`make eco`: repair, legalization, reroute of the changed nets and at most
+three antenna rounds, then an extraction in the session and, if a setup,
+hold, slew or capacitance miss is left, a second round on it), writes the hand-off views to `build/views` (`make views`: GDS,
 LEF, Liberty at ss, tt and ff, the SDC of each sign-off mode, netlist, SPEF),
 runs `signoff run signoff/bluetail_eq.toml --record` in both modes at both corners,
 and then the project's own checks: the cell list on every stage's netlist
@@ -142,4 +150,4 @@ time), and Python 3 with NumPy for the model.
 | `flow/` | cell list and its check, constraints, the ORFS configuration and its hooks |
 | `signoff/` | the sign-off configuration and the locked limits |
 | `runs/` | the run table and the records of runs that decided something |
-| `views/` | the hand-off LEF, Liberty (ss, tt, ff) and mode SDC files, generated by `make views` and copied by `make views-commit` (now from `c5r`) |
+| `views/` | the hand-off LEF, Liberty (ss, tt, ff) and mode SDC files, generated by `make views` and copied by `make views-commit` (now from the two-round ECO stage on `clean-9`'s layout, rebuilt equal in `clean-10c`) |
