@@ -443,13 +443,24 @@ checkout it runs after ``make finish``, ``make extract`` and ``make eco``, as in
      - layout, with the SRAMs' GDS merged in
      - no
    * - ``6_final.v``
-     - final netlist, with the scan chains
+     - final netlist, with the scan chains, without supply pins and without
+       the physical-only cells (taps, fill, decap, diodes), as the flow writes it
+     - no
+   * - ``6_final_pwr.v``
+     - final netlist with supply pins: every instance, the physical-only cells
+       among them, each cell's ``VPWR``, ``VGND``, ``VPB`` and ``VNB`` and each
+       SRAM's ``vccd1`` and ``vssd1`` on the block's ``VDD`` and ``VSS``, for a
+       chip-level LVS (``flow/write_netlist_pwr.tcl``)
      - no
    * - ``6_final.sdc``
      - the constraints as the flow ends, with ``scan_en`` and ``test_mode`` free
      - no
-   * - ``6_final.spef``
-     - parasitics of the flow's own extraction
+   * - ``6_final_ss_100C_1v60.spef``, ``6_final_tt_025C_1v80.spef``,
+       ``6_final_ff_n40C_1v95.spef``
+     - parasitics of each corner, extracted from the final database by OpenRCX
+       with the kit's rules (max at ss, nominal at tt, min at ff), each in an
+       OpenROAD process of its own (``flow/eco_extract.tcl``, which the ECO
+       stage uses too)
      - no
 
 Each timing model is written in an OpenROAD session with its corner alone,

@@ -95,14 +95,21 @@ The whole sign-off, which takes hours and runs outside CI:
 
     make signoff
 
+`make signoff RELEASE=1` runs the sign-off command with `--release`, under
+which nothing may be open (the release run). After a change that moves the
+main figures, `make signoff-record` runs the command with `--record` on the
+built design and writes `runs/signoff.csv` anew, to be committed.
+
 It rebuilds from the checkout through clock tree, routing, fill and GDS
 (`make finish`), extracts the routed design with the sign-off command
 (`make extract`), repairs it on that extraction in the post-route ECO stage
 (`make eco`: repair, legalization, reroute of the changed nets and at most
 three antenna rounds, then an extraction in the session and, if a setup,
 hold, slew or capacitance miss is left, a second round on it), writes the hand-off views to `build/views` (`make views`: GDS,
-LEF, Liberty at ss, tt and ff, the SDC of each sign-off mode, netlist, SPEF),
-runs `signoff run signoff/bluetail_eq.toml --record` in both modes at both corners,
+LEF, Liberty at ss, tt and ff, the SDC of each sign-off mode, the netlist with
+and without supply pins, SPEF at ss, tt and ff),
+runs `signoff run signoff/bluetail_eq.toml` in both modes at both corners,
+which compares its main figures with `runs/signoff.csv` (`record`),
 and then the project's own checks: the cell list on every stage's netlist
 including the routed one, a scan shift through all eight chains, a four-state
 reset simulation of the final netlist, the clock-tree report and the targets
