@@ -212,6 +212,15 @@ The records below explain the runs that decided something.
      - 0
      - 0
      - 745,560 (49%)
+   * - ``close-7`` (``clean-12``)
+     - 203f982 (flow 9bdc570)
+     - ``make signoff`` from a clean clone, complete, SIGNOFF PASS
+     - +0.041
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - 745,560 (49%)
    * - ``trial-3``
      - 203f982
      - trial synthesis only (``flow/area_trials.sh``)
@@ -288,6 +297,10 @@ Records
   estimates hid caught by an extraction in a process of its own and a second
   round; ``clean-10c``, ``make signoff`` at 1ba1d9e on flow databases built
   from a clean clone of ef7840d, ends in SIGNOFF PASS.
+* ``close-7.rst``: ``make signoff`` from a clean clone of 9bdc570
+  (``clean-12``) in a new session, SIGNOFF PASS with every step passing and
+  every flow database equal to ``clean-10``'s; a ``--release`` run of the
+  sign-off command on its build, which compares the record.
 * ``trial-2.rst``: the trial synthesis of the area document on the RTL
   with the stage-7 candidates completed ahead of the select; 66,164 cells at
   12 taps, the planned size until ``trial-3``.

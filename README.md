@@ -15,26 +15,20 @@ restricted cell list and six OpenRAM macros.
 coloured by unit (FFE red, DFE orange, trainer blue, correlator green, SNR
 magenta, control cyan, link yellow) and other cells light grey.*
 
-**Status: SIGNOFF PASS in `clean-10c`; not yet from a clean clone of the
-current commit.** `clean-10c` is `make signoff` at 1ba1d9e in the clone
-`/work/clean-10` beside the project, so `lock` was compared. Its `flow` step
-found every stage up to date: the flow's databases through `6_final` had been
-built in that clone from a clean clone of ef7840d, whose flow inputs are those
-of 1ba1d9e (only the ECO scripts and the views differ), and they are equal
-byte for byte to those of `clean-9`, a clean clone of 25770f1. The sign-off
-extraction, the ECO stage, the views, the sign-off command and the project's
-own checks ran at 1ba1d9e, on 12 threads in place of the 6 and 8 that
-`make signoff` uses by default. The sign-off command ended in SIGNOFF PASS,
-31 checks passing (`frozen`, `levels` and `record` not applicable), among
-them `lock`, `rebuilt` (the six committed views equal to the rebuilt ones),
-setup (+0.041 ns at ss), hold (+0.068 ns at ff), slew, antennas, DRC, LVS,
-IR, gate simulation, mutants and the nine faults of the project's own checks.
-All 15 steps of `make signoff` passed, the project's own checks among them
-(the cell list on every netlist, the scan shift through all eight chains, the
-four-state reset simulation, the clock report, the targets, each also failing
-on its damaged copy, and the area record).
-A `make signoff` from a clean clone of the current commit has not been run;
-it is the release run of 1.0 and comes next (`runs/close-6.rst`).
+**Status: SIGNOFF PASS from a clean clone (`clean-12`, 9bdc570).**
+`clean-12` is `make signoff` from a clean clone of 9bdc570 beside the
+project, on the default thread counts (six for the flow, eight for the
+sign-off command), in 2 h 55 min: all 15 steps passed, and the sign-off
+command ended in SIGNOFF PASS with 31 checks passing, among them `lock`,
+`rebuilt` (the six committed views equal to the rebuilt ones), setup
+(+0.041 ns at ss), hold (+0.068 ns at ff), slew, antennas, DRC, LVS, IR, gate
+simulation, mutants and the nine faults of the project's own checks. Its
+flow databases are equal byte for byte to those built in the session before.
+The sign-off command run again on that build with `--release` (which compares
+`record` with `runs/signoff.csv`) passed with 32 checks (`runs/close-7.rst`).
+The release run of 1.0 is `make signoff RELEASE=1` from a clean clone of the
+commit that adds the netlist with supply pins and the per-corner SPEF to the
+views (b833f4b).
 
 The way there (`runs/close-6.rst`): on the layout of the fixed flow
 environment the ECO stage failed in `close-5`. Its antenna rounds now route
@@ -64,20 +58,20 @@ change needs the same.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| symbol clock | 80 MHz (12.5 ns) at ss_100C_1v60, 0.33 ns setup uncertainty, 5% OCV | met in both modes, +0.041 ns at ss (sign-off's extraction, after the ECO stage) | `clean-10c`, 1ba1d9e (RTL 203f982) |
-| system clock | 50 MHz (20 ns) | met in both modes | `clean-10c`, 1ba1d9e |
-| hold | 50 ps uncertainty, at ss and ff | met, +0.068 ns at ff after the ECO stage (+0.028 before it) | `clean-10c`, 1ba1d9e |
-| port budgets | rx 5.0 ns in, dec 4.4 ns out, cfg 10 ns each way, from the mean clock arrival | met (`sdc`, `constrained`, `slack` items of the ports pass); port registers within 0.257 ns (`sym_clk`) and 0.015 ns (`sys_clk`) of the mean arrival at ss | `clean-10c`, 1ba1d9e |
-| latency | at most 8 symbol clocks, same in every mode and across swaps | 8 (`bench_latency_cycles`) in every bench run, RTL and final netlist | `clean-10c`, 1ba1d9e |
-| throughput | one symbol per clock | 1000 decisions per 1000 cycles (`bench_symbols_per_kcycle`), which the mode table turns into 265.0 Mb/s of payload in mode 7 | `clean-10c`, 1ba1d9e |
-| modes | func and 20 MHz shift, full scan, clock gating | both modes timed; 8 chains shift through in the gate-level scan simulation of the final netlist; 4 clock gates | `clean-10c`, 1ba1d9e |
-| cell list | zero off-list instances at every stage | zero at every stage from synthesis to the ECO's routed database | `clean-10c`, 1ba1d9e |
-| size | about 37,000 cells (estimate), `FFE_TAPS` 12 to 20 | 65,002 cells synthesized at `FFE_TAPS` = 12 (sign-off's count, without the six SRAMs); `size` passes; planned size 65,002 cells from trial synthesis, sign-off ceiling 74,000 (twice the estimate), which 16 and 20 taps exceed (74,683 and 83,458 cells) | `clean-10c`, 1ba1d9e; planned size `trial-3`, 380801a (RTL of 203f982) |
-| outline | 2:1, long axis west to east, 46% starting utilization | die 2930.66 x 1487.84 um (4,360,353 um2, within the 4,365,000 goal), core 2910.42 x 1455.20 um, 46.5% at start, 49.1% routed | `clean-10c`, 1ba1d9e |
-| layers | met1 to met5 | met1 to met5 | `clean-10c`, 1ba1d9e |
-| IR drop | within 3% per rail, each SRAM at 5 mW | 0.19% VDD, 0.18% VSS at the workload's 79.9 mW (tt), fed only at the edge pins on met5; estimates, since the SRAM views are typical only | `clean-10c`, 1ba1d9e |
-| DRC, LVS | the kit's decks, no marker | both pass (SRAMs as the kit's black boxes, density not checked) | `clean-10c`, 1ba1d9e |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks passing, in `make signoff` at 1ba1d9e on flow databases built from a clean clone of ef7840d (same flow inputs); the run from a clean clone of the current commit is still to come | `clean-10c`, 1ba1d9e |
+| symbol clock | 80 MHz (12.5 ns) at ss_100C_1v60, 0.33 ns setup uncertainty, 5% OCV | met in both modes, +0.041 ns at ss (sign-off's extraction, after the ECO stage) | `clean-12`, 9bdc570 (RTL 203f982) |
+| system clock | 50 MHz (20 ns) | met in both modes | `clean-12`, 9bdc570 |
+| hold | 50 ps uncertainty, at ss and ff | met, +0.068 ns at ff after the ECO stage (+0.028 before it) | `clean-12`, 9bdc570 |
+| port budgets | rx 5.0 ns in, dec 4.4 ns out, cfg 10 ns each way, from the mean clock arrival | met (`sdc`, `constrained`, `slack` items of the ports pass); port registers within 0.257 ns (`sym_clk`) and 0.015 ns (`sys_clk`) of the mean arrival at ss | `clean-12`, 9bdc570 |
+| latency | at most 8 symbol clocks, same in every mode and across swaps | 8 (`bench_latency_cycles`) in every bench run, RTL and final netlist | `clean-12`, 9bdc570 |
+| throughput | one symbol per clock | 1000 decisions per 1000 cycles (`bench_symbols_per_kcycle`), which the mode table turns into 265.0 Mb/s of payload in mode 7 | `clean-12`, 9bdc570 |
+| modes | func and 20 MHz shift, full scan, clock gating | both modes timed; 8 chains shift through in the gate-level scan simulation of the final netlist; 4 clock gates | `clean-12`, 9bdc570 |
+| cell list | zero off-list instances at every stage | zero at every stage from synthesis to the ECO's routed database | `clean-12`, 9bdc570 |
+| size | about 37,000 cells (estimate), `FFE_TAPS` 12 to 20 | 65,002 cells synthesized at `FFE_TAPS` = 12 (sign-off's count, without the six SRAMs); `size` passes; planned size 65,002 cells from trial synthesis, sign-off ceiling 74,000 (twice the estimate), which 16 and 20 taps exceed (74,683 and 83,458 cells) | `clean-12`, 9bdc570; planned size `trial-3`, 380801a (RTL of 203f982) |
+| outline | 2:1, long axis west to east, 46% starting utilization | die 2930.66 x 1487.84 um (4,360,353 um2, within the 4,365,000 goal), core 2910.42 x 1455.20 um, 46.5% at start, 49.1% routed | `clean-12`, 9bdc570 |
+| layers | met1 to met5 | met1 to met5 | `clean-12`, 9bdc570 |
+| IR drop | within 3% per rail, each SRAM at 5 mW | 0.19% VDD, 0.18% VSS at the workload's 79.9 mW (tt), fed only at the edge pins on met5; estimates, since the SRAM views are typical only | `clean-12`, 9bdc570 |
+| DRC, LVS | the kit's decks, no marker | both pass (SRAMs as the kit's black boxes, density not checked) | `clean-12`, 9bdc570 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks passing, in `make signoff` from a clean clone of 9bdc570; 32 with `record` compared in a `--release` run on its build | `clean-12`, 9bdc570 |
 
 ## Running it
 
@@ -157,4 +151,4 @@ time), and Python 3 with NumPy for the model.
 | `flow/` | cell list and its check, constraints, the ORFS configuration and its hooks |
 | `signoff/` | the sign-off configuration and the locked limits |
 | `runs/` | the run table and the records of runs that decided something |
-| `views/` | the hand-off LEF, Liberty (ss, tt, ff) and mode SDC files, generated by `make views` and copied by `make views-commit` (now from the two-round ECO stage on `clean-9`'s layout, rebuilt equal in `clean-10c`) |
+| `views/` | the hand-off LEF, Liberty (ss, tt, ff) and mode SDC files, generated by `make views` and copied by `make views-commit` (now from the two-round ECO stage on `clean-9`'s layout, rebuilt equal in `clean-10c` and `clean-12`) |
