@@ -359,11 +359,12 @@ the size by more than a few percent, and correct the outline with it.
 Final figures
 -------------
 
-These figures are of the design whose views are committed: ``clean-10c``
-(``make signoff`` at 1ba1d9e, RTL of 203f982, on flow databases built from a
-clean clone of ef7840d with the same flow inputs; ``runs/close-6.rst``).
-``make area-record`` ran as its last step, and ``flow/area_tables.py`` wrote
-the tables below from that run's ``build/reports/area_record.txt``. Cells are
+These figures are of release 1.0, the design whose views are committed:
+``clean-13`` (``make signoff RELEASE=1`` from a clean clone of b833f4b, RTL of
+203f982; ``runs/release-1.0.rst``). ``make area-record`` ran as its last step,
+and ``flow/area_tables.py`` wrote the tables below from that run's
+``build/reports/area_record.txt``, which is equal byte for byte to those of
+``clean-10c`` (``runs/close-6.rst``) and ``clean-12`` (``runs/close-7.rst``). Cells are
 the standard cells with the antenna diodes, without taps, fill, decap and the
 six SRAMs. The cell area is the sum of the cells' outlines. At synthesis it
 equals the Liberty area that ``trial-3`` gave for the same netlist.

@@ -129,11 +129,11 @@ drop comes out of the chip's share.
    * - VDD
      - 0.19%
      - 2.81% (50.6 mV)
-     - ``clean-10c``
+     - ``clean-13``
    * - VSS
      - 0.18%
      - 2.82% (50.8 mV)
-     - ``clean-10c``
+     - ``clean-13``
 
 The block's figures are the sign-off's static analysis at the workload's
 79.9 mW (tt_025C_1v80, about 44.4 mA), with each SRAM taken at 5 mW and the
@@ -179,9 +179,11 @@ Insertion delay and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The figures are from ``make clock-report`` on the routed design of
-``clean-10c`` (after the ECO stage) with the flow's SPEF, over the registers
-and SRAM clock pins of each clock. Its RTL is that of 203f982, the RTL as it
-stands, and its tree is the one that the committed views describe.
+``clean-13``, the release run of 1.0 (after the ECO stage), with the flow's
+SPEF, over the registers and SRAM clock pins of each clock. Its RTL is that of
+203f982, the RTL as it stands, and its tree is the one that the committed
+views describe. The reports of ``clean-10c`` and ``clean-12`` are equal to it
+byte for byte.
 
 .. list-table::
    :header-rows: 1
@@ -197,25 +199,25 @@ stands, and its tree is the one that the committed views describe.
      - 3.558 to 4.444
      - 3.865
      - 0.886
-     - ``clean-10c``
+     - ``clean-13``
    * - ``sym_clk``
      - ff_n40C_1v95
      - 1.422 to 1.754
      - 1.543
      - 0.332
-     - ``clean-10c``
+     - ``clean-13``
    * - ``sys_clk``
      - ss_100C_1v60
      - 1.190 to 1.216
      - 1.206
      - 0.027
-     - ``clean-10c``
+     - ``clean-13``
    * - ``sys_clk``
      - ff_n40C_1v95
      - 0.485 to 0.498
      - 0.492
      - 0.013
-     - ``clean-10c``
+     - ``clean-13``
 
 The port registers lay within 0.100 ns of their clock's mean arrival at ss
 and within 0.048 ns at ff in this report; the sign-off command, on its own
@@ -403,7 +405,7 @@ none. DRC and LVS see the SRAMs as the kit's black boxes.
 
 The slack of paths into and out of the SRAMs is therefore no better than
 these assumptions. In ``signoff-1`` hold at the snapshot RAM's ``din0[0]``
-missed by 3.5 ps at ff. In ``clean-10c`` hold is met everywhere, by
+missed by 3.5 ps at ff. In ``clean-13`` hold is met everywhere, by
 0.068 ns at ff at worst. We did not list the SRAM paths' own margins there.
 
 Hand-off views
@@ -512,6 +514,20 @@ built views equal the committed ones byte for byte):
   because it reaches all 5,499 flops. That fits the 50 ns shift period, and in
   ``func`` the pin is held by case analysis.
 
+The two views that b833f4b adds, read once on the routed design of
+``clean-12`` (which ``make views`` at b833f4b wrote in the main checkout from
+a copy of its ``6_final.odb``):
+
+* ``6_final_pwr.v`` holds every instance, the taps, fill, decap and diodes
+  among them (411,900 standard cells and the six SRAMs, where ``6_final.v``
+  has 74,264 standard cells), each standard cell with ``VPWR``, ``VGND``, ``VPB``
+  and ``VNB`` and each of the six SRAMs with ``vccd1`` and ``vssd1``, on the
+  module's ``inout`` ports ``VDD`` and ``VSS``.
+* The three SPEF files have 73,878 nets each, with a total capacitance of
+  470.9 pF at ss, 433.2 pF at tt and 387.9 pF at ff, the wire capacitance that
+  the sign-off command's own extraction reports at each corner to the 0.1 pF
+  given here.
+
 Every view starts with a comment line saying that ``make views`` generated it
 and from which stage, and that it must not be edited. ``make views-commit``
 copies the LEF, the three models and the two mode files to ``views/``, and it
@@ -519,7 +535,8 @@ refuses any file whose first line names a stage other than ``6_final``. The
 sign-off's rebuilt check then compares each committed view with the one just
 built, and Liberty figures may differ by 1% or 0.5 ps. The committed views
 come from the two-round ECO stage of fd8e630 run on ``clean-9``'s routed
-database, and ``clean-10b`` rebuilt them equal (``runs/close-6.rst``). The mode files name the register
+database, and ``clean-10b`` rebuilt them equal (``runs/close-6.rst``), as did
+``clean-12`` and the release run ``clean-13`` (``runs/release-1.0.rst``). The mode files name the register
 nearest the mean clock arrival as the reference pin of the port delays, so any
 change to the routed design changes them, and the views are committed again
 after it.

@@ -221,6 +221,16 @@ The records below explain the runs that decided something.
      - 0
      - 0
      - 745,560 (49%)
+   * - ``release-1.0`` (``clean-13``)
+     - 203f982 (flow b833f4b)
+     - ``make signoff RELEASE=1`` from a clean clone, complete, SIGNOFF PASS
+       with the release bars
+     - +0.041
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - 745,560 (49%)
    * - ``trial-3``
      - 203f982
      - trial synthesis only (``flow/area_trials.sh``)
@@ -301,6 +311,9 @@ Records
   (``clean-12``) in a new session, SIGNOFF PASS with every step passing and
   every flow database equal to ``clean-10``'s; a ``--release`` run of the
   sign-off command on its build, which compares the record.
+* ``release-1.0.rst``: the release run of 1.0, ``make signoff RELEASE=1``
+  from a clean clone of b833f4b (``clean-13``): SIGNOFF PASS with 32 checks,
+  ``record`` compared, nothing open; the hand-off views with their checksums.
 * ``trial-2.rst``: the trial synthesis of the area document on the RTL
   with the stage-7 candidates completed ahead of the select; 66,164 cells at
   12 taps, the planned size until ``trial-3``.

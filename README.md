@@ -9,26 +9,26 @@ captured S2 pilot, and a per-block SNR estimator that picks one of eight modes.
 It is one flat level, `bluetail_eq`, on sky130_fd_sc_hd with the fab's
 restricted cell list and six OpenRAM macros.
 
-![routed layout](runs/close-6.png)
+![routed layout](runs/release-1.0.png)
 
-*Run `clean-10c` (`make signoff` at 1ba1d9e, `runs/close-6.rst`), after the ECO stage: the six SRAMs (grey) in their two rows, flops
+*Run `clean-13` (release 1.0, `make signoff RELEASE=1` from a clean clone of b833f4b, `runs/release-1.0.rst`), the routed design after the ECO stage: the six SRAMs (grey) in their two rows, flops
 coloured by unit (FFE red, DFE orange, trainer blue, correlator green, SNR
 magenta, control cyan, link yellow) and other cells light grey.*
 
-**Status: SIGNOFF PASS from a clean clone (`clean-12`, 9bdc570).**
-`clean-12` is `make signoff` from a clean clone of 9bdc570 beside the
-project, on the default thread counts (six for the flow, eight for the
-sign-off command), in 2 h 55 min: all 15 steps passed, and the sign-off
-command ended in SIGNOFF PASS with 31 checks passing, among them `lock`,
-`rebuilt` (the six committed views equal to the rebuilt ones), setup
-(+0.041 ns at ss), hold (+0.068 ns at ff), slew, antennas, DRC, LVS, IR, gate
-simulation, mutants and the nine faults of the project's own checks. Its
-flow databases are equal byte for byte to those built in the session before.
-The sign-off command run again on that build with `--release` (which compares
-`record` with `runs/signoff.csv`) passed with 32 checks (`runs/close-7.rst`).
-The release run of 1.0 is `make signoff RELEASE=1` from a clean clone of the
-commit that adds the netlist with supply pins and the per-corner SPEF to the
-views (b833f4b).
+**Status: release 1.0, SIGNOFF PASS with the release bars (`clean-13`,
+b833f4b).** `clean-13` is `make signoff RELEASE=1` from a clean clone of
+b833f4b beside the project, on the default thread counts (six for the flow,
+eight for the sign-off command), in 2 h 7 min (`runs/release-1.0.rst`). All
+15 steps passed. The sign-off command, run with `--release` (nothing may be
+open) and comparing its figures with `runs/signoff.csv`, ended in SIGNOFF PASS
+with 32 checks passing, among them `lock`, `record`, `rebuilt` (the six
+committed views equal to the rebuilt ones), setup (+0.041 ns at ss), hold
+(+0.068 ns at ff), slew, antennas, DRC, LVS, IR, gate simulation, mutants
+and the nine faults of the project's own checks; `frozen` and `levels` do not
+apply. The project's own checks passed and each failed on its damaged copy.
+`signoff/pending` is empty and `tb/pending` does not exist: nothing is open.
+The run before it, `clean-12` (`make signoff` from a clean clone of 9bdc570,
+`runs/close-7.rst`), built the same databases byte for byte and passed too.
 
 The way there (`runs/close-6.rst`): on the layout of the fixed flow
 environment the ECO stage failed in `close-5`. Its antenna rounds now route
@@ -58,20 +58,20 @@ change needs the same.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| symbol clock | 80 MHz (12.5 ns) at ss_100C_1v60, 0.33 ns setup uncertainty, 5% OCV | met in both modes, +0.041 ns at ss (sign-off's extraction, after the ECO stage) | `clean-12`, 9bdc570 (RTL 203f982) |
-| system clock | 50 MHz (20 ns) | met in both modes | `clean-12`, 9bdc570 |
-| hold | 50 ps uncertainty, at ss and ff | met, +0.068 ns at ff after the ECO stage (+0.028 before it) | `clean-12`, 9bdc570 |
-| port budgets | rx 5.0 ns in, dec 4.4 ns out, cfg 10 ns each way, from the mean clock arrival | met (`sdc`, `constrained`, `slack` items of the ports pass); port registers within 0.257 ns (`sym_clk`) and 0.015 ns (`sys_clk`) of the mean arrival at ss | `clean-12`, 9bdc570 |
-| latency | at most 8 symbol clocks, same in every mode and across swaps | 8 (`bench_latency_cycles`) in every bench run, RTL and final netlist | `clean-12`, 9bdc570 |
-| throughput | one symbol per clock | 1000 decisions per 1000 cycles (`bench_symbols_per_kcycle`), which the mode table turns into 265.0 Mb/s of payload in mode 7 | `clean-12`, 9bdc570 |
-| modes | func and 20 MHz shift, full scan, clock gating | both modes timed; 8 chains shift through in the gate-level scan simulation of the final netlist; 4 clock gates | `clean-12`, 9bdc570 |
-| cell list | zero off-list instances at every stage | zero at every stage from synthesis to the ECO's routed database | `clean-12`, 9bdc570 |
-| size | about 37,000 cells (estimate), `FFE_TAPS` 12 to 20 | 65,002 cells synthesized at `FFE_TAPS` = 12 (sign-off's count, without the six SRAMs); `size` passes; planned size 65,002 cells from trial synthesis, sign-off ceiling 74,000 (twice the estimate), which 16 and 20 taps exceed (74,683 and 83,458 cells) | `clean-12`, 9bdc570; planned size `trial-3`, 380801a (RTL of 203f982) |
-| outline | 2:1, long axis west to east, 46% starting utilization | die 2930.66 x 1487.84 um (4,360,353 um2, within the 4,365,000 goal), core 2910.42 x 1455.20 um, 46.5% at start, 49.1% routed | `clean-12`, 9bdc570 |
-| layers | met1 to met5 | met1 to met5 | `clean-12`, 9bdc570 |
-| IR drop | within 3% per rail, each SRAM at 5 mW | 0.19% VDD, 0.18% VSS at the workload's 79.9 mW (tt), fed only at the edge pins on met5; estimates, since the SRAM views are typical only | `clean-12`, 9bdc570 |
-| DRC, LVS | the kit's decks, no marker | both pass (SRAMs as the kit's black boxes, density not checked) | `clean-12`, 9bdc570 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks passing, in `make signoff` from a clean clone of 9bdc570; 32 with `record` compared in a `--release` run on its build | `clean-12`, 9bdc570 |
+| symbol clock | 80 MHz (12.5 ns) at ss_100C_1v60, 0.33 ns setup uncertainty, 5% OCV | met in both modes, +0.041 ns at ss (sign-off's extraction, after the ECO stage) | `clean-13`, b833f4b (RTL 203f982) |
+| system clock | 50 MHz (20 ns) | met in both modes | `clean-13`, b833f4b |
+| hold | 50 ps uncertainty, at ss and ff | met, +0.068 ns at ff after the ECO stage (+0.028 before it) | `clean-13`, b833f4b |
+| port budgets | rx 5.0 ns in, dec 4.4 ns out, cfg 10 ns each way, from the mean clock arrival | met (`sdc`, `constrained`, `slack` items of the ports pass); port registers within 0.257 ns (`sym_clk`) and 0.015 ns (`sys_clk`) of the mean arrival at ss | `clean-13`, b833f4b |
+| latency | at most 8 symbol clocks, same in every mode and across swaps | 8 (`bench_latency_cycles`) in every bench run, RTL and final netlist | `clean-13`, b833f4b |
+| throughput | one symbol per clock | 1000 decisions per 1000 cycles (`bench_symbols_per_kcycle`), which the mode table turns into 265.0 Mb/s of payload in mode 7 | `clean-13`, b833f4b |
+| modes | func and 20 MHz shift, full scan, clock gating | both modes timed; 8 chains shift through in the gate-level scan simulation of the final netlist; 4 clock gates | `clean-13`, b833f4b |
+| cell list | zero off-list instances at every stage | zero at every stage from synthesis to the ECO's routed database | `clean-13`, b833f4b |
+| size | about 37,000 cells (estimate), `FFE_TAPS` 12 to 20 | 65,002 cells synthesized at `FFE_TAPS` = 12 (sign-off's count, without the six SRAMs); `size` passes; planned size 65,002 cells from trial synthesis, sign-off ceiling 74,000 (twice the estimate), which 16 and 20 taps exceed (74,683 and 83,458 cells) | `clean-13`, b833f4b; planned size `trial-3`, 380801a (RTL of 203f982) |
+| outline | 2:1, long axis west to east, 46% starting utilization | die 2930.66 x 1487.84 um (4,360,353 um2, within the 4,365,000 goal), core 2910.42 x 1455.20 um, 46.5% at start, 49.1% routed | `clean-13`, b833f4b |
+| layers | met1 to met5 | met1 to met5 | `clean-13`, b833f4b |
+| IR drop | within 3% per rail, each SRAM at 5 mW | 0.19% VDD, 0.18% VSS at the workload's 79.9 mW (tt), fed only at the edge pins on met5; estimates, since the SRAM views are typical only | `clean-13`, b833f4b |
+| DRC, LVS | the kit's decks, no marker | both pass (SRAMs as the kit's black boxes, density not checked) | `clean-13`, b833f4b |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 32 checks passing (`record` compared), in `make signoff RELEASE=1` from a clean clone of b833f4b | `clean-13`, b833f4b |
 
 ## Running it
 
@@ -151,4 +151,4 @@ time), and Python 3 with NumPy for the model.
 | `flow/` | cell list and its check, constraints, the ORFS configuration and its hooks |
 | `signoff/` | the sign-off configuration and the locked limits |
 | `runs/` | the run table and the records of runs that decided something |
-| `views/` | the hand-off LEF, Liberty (ss, tt, ff) and mode SDC files, generated by `make views` and copied by `make views-commit` (now from the two-round ECO stage on `clean-9`'s layout, rebuilt equal in `clean-10c` and `clean-12`) |
+| `views/` | the hand-off LEF, Liberty (ss, tt, ff) and mode SDC files, generated by `make views` and copied by `make views-commit` (now from the two-round ECO stage on `clean-9`'s layout, rebuilt equal in `clean-10c`, `clean-12` and `clean-13`) |
