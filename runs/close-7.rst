@@ -47,7 +47,8 @@ resized, 10 slew buffers, one antenna round; round 2: 2 added, 3 resized, a
 ``make views`` wrote were equal byte for byte to the committed ones. The
 sign-off command's ``--record`` rewrote ``runs/signoff.csv`` with the same
 fifteen figures, so the clone's tree stayed clean, and ``make area-record``
-rewrote ``doc/area.rst`` unchanged.
+wrote a ``build/reports/area_record.txt`` equal byte for byte to
+``clean-10c``'s, from which the tables of ``doc/area.rst`` were written.
 
 Steps
 -----
