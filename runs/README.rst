@@ -348,6 +348,11 @@ Records
   495 tree cells, setup +0.082 ns and hold +0.080 ns met; cell area, insertion,
   skew and the SRAM clock offset open in ``tb/pending``; views and record
   renewed from it.
+* ``release-1.1.rst``: the release run of 1.1, ``make signoff`` from a clean
+  clone of 4f63bf8 (``clean-16``), without the release bars for the four
+  targets in ``tb/pending``: all 15 steps pass, SIGNOFF PASS with 32 checks,
+  ``record`` compared; the same layout as ``clean-15``; the view checksums and
+  the attempts on each open target.
 * ``trial-2.rst``: the trial synthesis of the area document on the RTL
   with the stage-7 candidates completed ahead of the select; 66,164 cells at
   12 taps, the planned size until ``trial-3``.
