@@ -14,6 +14,8 @@ function_checks() {
   step model-test make model-test
   step function make function SIGNOFF_CORES=6
   step reset-sim-rtl make reset-sim-rtl
+  step counter-test make counter-test
+  step counter-test-fails make counter-test-fails
 }
 
 flow_checks() {

@@ -182,6 +182,12 @@ patch = "tests/cases/faults/link_reset_rtl.patch"
 command = "make reset-sim-rtl FLOW_VARIANT=$flow"
 says = "control X or Z"
 
+[[fault]]
+name = "counter-test-rtl"
+patch = "tests/cases/faults/s1_saturate_rtl.patch"
+command = "make counter-test FLOW_VARIANT=$flow"
+says = "COUNTER TEST FAIL"
+
 # The targets check reads the bench figures from the whole run's report, which is not there
 # while that run judges its faults, since a run empties its folder first. These two read the
 # passing figures in tests/cases/faults instead and judge the layout and clock reports alone, so the

@@ -55,7 +55,10 @@ about 9,000 buffers; downsizing by `repair_timing -recover_power` on the
 clock-tree database gave back 7,265 um2, short of the 10,118 (a trial, not
 kept; `runs/release-1.1.rst`). The mutant survivor 18 (bit 7 of the S1 miss counter's
 held value, seen only once it saturates at 0xFFFF) is new with the clock
-gates; the benches are locked for this release, so it has no new test.
+gates. The benches are locked for this release, so a directed unit test
+outside them (`make counter-test`, `tests/unit`) presets each event counter
+near 0xFFFF and fails on that mutant; the sign-off command's `mutants` check
+runs only the benches and still lists it.
 
 The way there (`runs/close-6.rst`): on the layout of the fixed flow
 environment the ECO stage failed in `close-5`. Its antenna rounds now route
@@ -110,10 +113,12 @@ The test command, which CI runs from a clean clone through `.ci/run`:
     make ci
 
 It runs the model's own tests, the sign-off checks `lock`, `design`, `bench`,
-`coverage` and `mutants`, the four-state reset simulation of the RTL, and, side
-by side, synthesis on the restricted cell list, floorplan and placement, the
-cell-list check on every netlist, `signoff run --early` on the placed database
-and the floorplan target check.
+`coverage` and `mutants`, the four-state reset simulation of the RTL, a
+directed test that the control's event counters saturate and hold at 0xFFFF
+(`make counter-test`, `tests/unit`), and, side by side, synthesis on the
+restricted cell list, floorplan and placement, the cell-list check on every
+netlist, `signoff run --early` on the placed database and the floorplan target
+check.
 
 The whole sign-off, which takes hours and runs outside CI:
 
