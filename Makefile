@@ -32,7 +32,7 @@ ORFS := $(FLOW_ENV) $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$
 .PHONY: all ci cases model-test bench bench-open function cell-list synth floorplan place cts route \
         finish extract eco views views-abstract views-sdc views-design views-commit signoff signoff-run signoff-record check-cells check-cells-routed check-cells-fails check-floorplan \
         check-floorplan-fails early clock-report targets targets-fails scan-shift scan-shift-fails reset-sim reset-sim-rtl reset-sim-fails \
-        counter-test counter-test-fails report-placed picture area-record clean
+        counter-test counter-test-fails report-placed picture output-report area-record clean
 
 all: place
 
@@ -313,10 +313,27 @@ report-placed:
 	mkdir -p $(REPORTS)
 	ODB=$(RESULTS)/3_place.odb REPORT=$(REPORTS)/placed_timing.txt openroad -exit -threads $(NUM_CORES) flow/report_placed.tcl
 
+# the placed design by default; PICTURE_ODB=$(FINAL)/6_final.odb PICTURE_NAME=final draws the routed one
+PICTURE_ODB ?= $(RESULTS)/3_place.odb
+PICTURE_NAME ?= placed
+
 picture:
 	mkdir -p $(REPORTS)
-	ODB=$(RESULTS)/3_place.odb BOXES=$(REPORTS)/placed.boxes openroad -exit flow/layout_picture.tcl
-	python3 flow/layout_picture.py $(REPORTS)/placed.boxes $(REPORTS)/placed.png
+	ODB=$(PICTURE_ODB) BOXES=$(REPORTS)/$(PICTURE_NAME).boxes openroad -exit flow/layout_picture.tcl
+	python3 flow/layout_picture.py $(REPORTS)/$(PICTURE_NAME).boxes $(REPORTS)/$(PICTURE_NAME).png
+
+# the decision outputs' clock-to-pin delay and slack at ss and ff, on the routed
+# design with the sign-off command's parasitics (make signoff-run writes them)
+OUTPUT_SPEF_DIR ?= build/signoff/full/parasitics
+
+output-report: cell-list
+	mkdir -p $(REPORTS)
+	for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	  ODB=$(FINAL)/6_final.odb CORNER=$$corner SPEF=$(OUTPUT_SPEF_DIR)/$$corner.spef \
+	    REPORT=$(REPORTS)/outputs_$$corner.txt \
+	    openroad -exit -threads $(NUM_CORES) flow/output_timing.tcl > $(REPORTS)/outputs_$$corner.log || exit 1; \
+	  tail -n 1 $(REPORTS)/outputs_$$corner.txt; \
+	done
 
 # cells and cell area of every stage, by unit and by what the flow added
 AREA_STAGES := synthesis:$(RESULTS)/1_synth.odb floorplan:$(RESULTS)/2_floorplan.odb \

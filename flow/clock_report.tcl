@@ -23,18 +23,10 @@ read_corner_design $repo $corner $odb clock_report
 set spef [file rootname $odb].spef
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   set spef $::env(SPEF)
-  if {![file exists $spef]} {
-    error "clock_report: SPEF $spef not found"
-  }
+} elseif {![file exists $spef]} {
+  set spef ""
 }
-if {[file exists $spef]} {
-  read_spef $spef
-  set parasitics "parasitics from [file tail $spef]"
-} else {
-  source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
-  estimate_parasitics -placement
-  set parasitics "placement parasitics"
-}
+set parasitics [read_corner_parasitics $spef clock_report]
 
 # Constraints with the built tree
 set ::env(SIGNOFF_MODE) func

@@ -12,3 +12,17 @@ proc read_corner_design { repo corner odb caller } {
   }
   read_db $odb
 }
+
+# Extracted parasitics from a SPEF, or placement estimates without one
+proc read_corner_parasitics { spef caller } {
+  if { $spef eq "" } {
+    source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+    estimate_parasitics -placement
+    return "placement parasitics"
+  }
+  if { ![file exists $spef] } {
+    error "$caller: SPEF $spef not found"
+  }
+  read_spef $spef
+  return "parasitics from [file tail $spef]"
+}
