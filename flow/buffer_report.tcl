@@ -228,6 +228,7 @@ dict for {root insts} $roots {
 # A net of more than 1000 um between its driver and its farthest loads counts
 # as long and one with more than 64 loads as wide. The rest needed buffers
 # for the load of their sinks and wire, as slew or capacitance.
+set unit_count [dict create]
 foreach row $rows {
   lassign $row class root driver count area loads span unit
   if {$class eq "other"} {

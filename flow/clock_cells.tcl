@@ -14,6 +14,24 @@ read_db $::env(ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# The tree builder names its bottom level leaves. Below our own leaf level
+# (flow/clock_tree.tcl) that level drives gates and parents, so it is trunk.
+proc drives_sinks {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      set master [[$load getInst] getMaster]
+      if {[$load isInputSignal] && ([$master isBlock]
+          || ([$master isSequential] && ![string match *dlclkp* [$master getName]]))} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 proc role_of {inst} {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
@@ -38,8 +56,14 @@ proc role_of {inst} {
   if {[string match delaybuf* $name]} {
     return delay_buffer
   }
-  if {[string match clknet_*leaf* $output_net]} {
+  if {[string match clkleaf_* $name]} {
     return leaf_buffer
+  }
+  if {[string match clkparent_* $name]} {
+    return parent_buffer
+  }
+  if {[string match clknet_*leaf* $output_net]} {
+    return [expr {[drives_sinks $inst] ? "leaf_buffer" : "trunk_buffer"}]
   }
   if {[regexp {^clknet_[0-9]+_} $output_net] || [string match clkbuf_regs_* $name]} {
     return trunk_buffer
@@ -58,7 +82,7 @@ proc role_of {inst} {
 # as a trunk buffer. Antenna diodes on clock nets are listed but are not tree
 # cells. Registers and SRAMs end the walk. A clock gate passes the clock on from its
 # output, so its gated registers count under the clock that feeds it.
-set roles {port_buffer clock_gate trunk_buffer leaf_buffer delay_buffer dummy_load wire_repair_buffer inverter other antenna_diode}
+set roles {port_buffer clock_gate trunk_buffer parent_buffer leaf_buffer delay_buffer dummy_load wire_repair_buffer inverter other antenna_diode}
 set seen [dict create]
 set cells {}
 foreach clock {sym_clk sys_clk} {
