@@ -198,6 +198,13 @@ proc origin {inst clock_drivers} {
   if {[dict exists $clock_drivers $name] || [string match clkload* $name]} {
     return clock_tree
   }
+
+  # The leaf level of flow/clock_tree.tcl drives nets that are not yet typed
+  # as clock nets in the clock tree database.
+  if {[regexp {^clk(leaf|parent)_[0-9]+$} $name]
+      || ([string match *dlclkp* $master] && [regexp {_leaf[0-9]+$} $name])} {
+    return clock_tree
+  }
   if {[string match hold* $name]} {
     return hold
   }
