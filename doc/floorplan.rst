@@ -432,11 +432,12 @@ own repair is skipped.
      - 5.6 in, 7.5 out
 
 The receive and decision budgets leave room for an input buffer and a few
-hundred micrometres of wire on each side. In ``clean-13`` the receive port
-registers lay 45 to 70 um from the west pins, but the decision registers lay
-1.2 to 2.0 mm from the east pins, and the decision outputs' clock-to-pin delay
-took 3.34 to 4.52 ns of the 7.77 ns at ss. The decision registers are now held
-beside their pins (see Placement). The shift mode runs both clocks at 50 ns
+hundred micrometres of wire on each side. In release 1.1 (``clean-17``) the
+receive port registers lie 41 to 80 um from the west pins and the decision
+registers 40 to 55 um from the east pins, and the decision outputs'
+clock-to-pin delay takes 0.90 to 1.38 ns of the 7.77 ns at ss (see
+Placement). In release 1.0 the decision registers lay 1.2 to 2.0 mm from
+their pins and took 3.34 to 4.52 ns. The shift mode runs both clocks at 50 ns
 with 20 ns scan port budgets and is not critical.
 
 Scan
@@ -555,13 +556,15 @@ was -0.73 ns on the trial netlist, where the first-tap table was built through
 a ripple chain with 1.4 ns of wire, and the RTL now writes that table from the
 product registers.
 
-The positions below are the cell centres in ``clean-13``'s final database
-(``flow/report_layout.tcl``). The FFE holds the west end of the band (x = 31
-to 364 um) and the correlator lies in the north-west, up to x = 1,217 um.
-The DFE, control, link and SNR estimator lie mostly between x = 300 and
-1,400 um, and the trainer fills the east half (x = 1,182 to 2,767 um). The
-placer keeps the DFE together beside the FFE, and the registers of its
-first-tap loop in the table lie within x = 548 to 1,074 um.
+The positions below are the cell centres in the final database of release
+1.1 (``clean-17``, ``flow/report_layout.tcl``). The FFE holds the west end of
+the band (x = 22 to 378 um) and the correlator lies in the north-west, up to
+x = 1,235 um. The DFE, control, link and SNR estimator lie mostly between x =
+330 and 1,400 um, and the trainer fills the east half (x = 1,107 to 2,760
+um). The placer keeps the DFE together beside the FFE, and the registers of
+its first-tap loop in the table lie within x = 578 to 1,044 um. Only the
+decision registers and the stage-7 tag that feeds them (``dec_s``,
+``dec_j``) sit at the east edge, held there as described below.
 
 .. list-table::
    :header-rows: 1
@@ -571,28 +574,28 @@ first-tap loop in the table lie within x = 548 to 1,074 um.
      - x (um)
    * - ``u_dfe.stage5_q``
      - 21
-     - 444 to 484
+     - 447 to 480
    * - ``u_dfe.term_val``
      - 14
-     - 442 to 593
+     - 444 to 554
    * - ``u_dfe.tap1_val``
      - 252
-     - 548 to 1,030
+     - 578 to 1,019
    * - ``u_dfe.cand_q``
      - 193
-     - 687 to 1,074
+     - 687 to 1,044
    * - ``u_dfe.fb_sel``
      - 17
-     - 772 to 971
+     - 777 to 956
    * - ``u_dfe.dec_s``, ``u_dfe.dec_j``
      - 12
-     - 991 to 1,017
+     - 2,847 to 2,861
    * - ``u_dfe.dec_soft``, ``u_dfe.dec_level``
      - 12
-     - 1,006 to 1,043
+     - 2,875 to 2,890
    * - ``u_dfe.dec_flags``, ``u_dfe.dec_valid``
      - 7
-     - 1,219 to 1,770
+     - 2,875 to 2,888
 
 The stage-5 sum takes the FFE's group sums and the DFE's transposed chain.
 In the routed run ``close-1`` the placer put its registers
@@ -608,36 +611,52 @@ held registers before scan stitching and legalization. In ``dev4``, with both
 changes, setup at global route was met after repair.
 
 Left free, the placer kept the 19 registers that drive ``dec_*`` with the DFE.
-In ``clean-13`` they lay 1.2 to 2.0 mm from their pins at x = 2,930 um, and
-each decision output crossed the band through five to seven buffers, 127 in
-all. Its clock-to-pin delay took much of the 7.77 ns that the 12.5 ns period
-leaves inside after the 4.4 ns output delay and the 0.33 ns uncertainty. The
-timer on ``clean-13``'s final database, with the sign-off's parasitics and
-the ``func`` constraints, gives these figures.
-
-.. list-table::
-   :header-rows: 1
-
-   * - corner
-     - clock to pin (ns)
-     - worst output slack (ns)
-   * - ss_100C_1v60
-     - 3.34 to 4.52
-     - 3.28, setup
-   * - ff_n40C_1v95
-     - 1.11 to 1.50
-     - 0.92, hold
-
-That delay also moved with each layout, and with it the output arcs of the
-timing models that the chip reads (integration document, section Port
+In release 1.0 (``clean-13``) they lay 1.2 to 2.0 mm from their pins at x =
+2,930 um, and each decision output crossed the band through five to seven
+buffers, 127 in all. Its clock-to-pin delay took much of the 7.77 ns that the
+12.5 ns period leaves inside after the 4.4 ns output delay and the 0.33 ns
+uncertainty, and it moved with each layout, and with it the output arcs of
+the timing models that the chip reads (integration document, section Port
 budgets). ``flow/held_registers.tcl`` therefore holds the 19 registers 30 um
 inside the east core edge, each at its own pin's height, during global
 placement. The band is then crossed inside stage 8, from ``dec_s``, ``dec_j``
 and the stage-7 tag to the port registers, a register-to-register path with
 about 12 ns for the wire, and the clock-to-pin path is the register and a
 short wire that no longer moves with the layout. The latency stays 8 and no
-register is added. The output hold slack at ff shrinks with the wire, to about
-0.25 ns by our estimate, which the release run is to confirm.
+register is added. The placer then also drew ``dec_s`` and ``dec_j`` to the
+east edge, so the crossing lies before them, in the stage-7 paths from the
+candidate registers near x = 1,000 um. On the final database of ``clean-17``
+with the sign-off's parasitics at ss, the worst of those paths keeps 0.78 ns
+of setup slack (``u_dfe.cand_q[0][114]`` to ``u_dfe.dec_j``), and the paths
+into the port registers keep 8.05 ns or more.
+
+``make output-report`` (``flow/output_timing.tcl``) gives the clock-to-pin
+delay from the clock pin that the output delays count from, with the
+sign-off's parasitics and the ``func`` constraints. Release 1.0's figures are
+from a query on ``clean-13`` that was not kept, so only its slack compares
+exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - clock to pin, release 1.1 (ns)
+     - worst output slack, release 1.1 (ns)
+     - clock to pin, release 1.0 (ns)
+     - worst output slack, release 1.0 (ns)
+   * - ss_100C_1v60
+     - 0.90 to 1.38
+     - 6.39, setup
+     - 3.34 to 4.52
+     - 3.28, setup
+   * - ff_n40C_1v95
+     - 0.31 to 0.45 (0.28 early)
+     - 0.23, hold
+     - 1.11 to 1.50
+     - 0.92, hold
+
+The output hold slack at ff shrank with the wire to 0.23 ns, close to the
+0.25 ns that we estimated before the release run.
 
 Placement guides were tried on the trial netlist to keep the DFE and SNR east
 of x = 1750 um and the FFE west of x = 1150 um, as large inclusive regions. The

@@ -127,17 +127,18 @@ drop comes out of the chip's share.
      - left to the chip, up to the block's pins
      - run
    * - VDD
-     - 0.19%
-     - 2.81% (50.6 mV)
-     - ``clean-13``
+     - 0.15%
+     - 2.85% (51.4 mV)
+     - ``clean-17``
    * - VSS
-     - 0.18%
-     - 2.82% (50.8 mV)
-     - ``clean-13``
+     - 0.14%
+     - 2.86% (51.5 mV)
+     - ``clean-17``
 
-The block's figures are the sign-off's static analysis at the workload's
-79.9 mW (tt_025C_1v80, about 44.4 mA), with each SRAM taken at 5 mW and the
-supplies fed only at the edge pins. They are estimates, since the SRAM views
+The block's figures are the sign-off's static analysis of release 1.1 at the
+workload's 60.5 mW (tt_025C_1v80, about 33.6 mA), with each SRAM taken at 5
+mW and the supplies fed only at the edge pins. Release 1.0 drew 79.9 mW and
+dropped 0.19% and 0.18%. They are estimates, since the SRAM views
 are typical only (see SRAM views). The workload is one bench case. At a
 higher activity the block draws more, and its own drop grows with it.
 
@@ -179,10 +180,10 @@ Insertion delay and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The figures are from ``make clock-report`` on the routed design of
-``clean-13``, the release run of 1.0 (after the ECO stage), with the flow's
-SPEF, over the registers and SRAM clock pins of each clock. Its RTL is that of
-203f982, and its tree is the one that the committed views describe. The
-reports of ``clean-10c`` and ``clean-12`` are equal to it byte for byte.
+``clean-17``, which rebuilt release 1.1's layout (after the ECO stage), with
+the flow's SPEF, over the registers and SRAM clock pins of each clock. Its
+tree is the one that the committed views describe. Release 1.0's figures
+(``clean-13``) are beside it.
 
 .. list-table::
    :header-rows: 1
@@ -192,38 +193,40 @@ reports of ``clean-10c`` and ``clean-12`` are equal to it byte for byte.
      - insertion delay, min to max (ns)
      - mean arrival (ns)
      - skew (ns)
-     - run
+     - release 1.0 insertion, skew (ns)
    * - ``sym_clk``
      - ss_100C_1v60
-     - 3.558 to 4.444
-     - 3.865
-     - 0.886
-     - ``clean-13``
+     - 3.210 to 3.903
+     - 3.585
+     - 0.693
+     - 3.558 to 4.444, 0.886
    * - ``sym_clk``
      - ff_n40C_1v95
-     - 1.422 to 1.754
-     - 1.543
-     - 0.332
-     - ``clean-13``
+     - 1.291 to 1.576
+     - 1.435
+     - 0.285
+     - 1.422 to 1.754, 0.332
    * - ``sys_clk``
      - ss_100C_1v60
-     - 1.190 to 1.216
-     - 1.206
-     - 0.027
-     - ``clean-13``
+     - 1.161 to 1.208
+     - 1.187
+     - 0.047
+     - 1.190 to 1.216, 0.027
    * - ``sys_clk``
      - ff_n40C_1v95
-     - 0.485 to 0.498
-     - 0.492
-     - 0.013
-     - ``clean-13``
+     - 0.471 to 0.495
+     - 0.484
+     - 0.025
+     - 0.485 to 0.498, 0.013
 
-The port registers lay within 0.100 ns of their clock's mean arrival at ss
-and within 0.048 ns at ff in this report; the sign-off command, on its own
-extraction, gave 0.257 ns at ss and 0.088 ns at ff for ``sym_clk``, against
-the 0.5 ns (``sym_clk``) and 0.6 ns (``sys_clk``) that it allows a block with
-macros. The six SRAM clock pins arrived within 0.453 ns of the mean at ss and
-0.206 ns at ff.
+The port registers lie within 0.218 ns of their clock's mean arrival at ss
+and within 0.069 ns at ff in this report. The sign-off command, on its own
+extraction, gives 0.323 ns at ss and 0.114 ns at ff for ``sym_clk`` and 0.027
+and 0.012 ns for ``sys_clk``, against the 0.5 ns (``sym_clk``) and 0.6 ns
+(``sys_clk``) that it allows a block with macros. The six SRAM clock pins
+arrive within 0.353 ns of the register mean at ss and 0.160 ns at ff. The
+release-1.1 targets of 3.0 ns insertion, 0.40 ns skew and 0.30 ns for the
+SRAM pins are not met (README, status).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -277,33 +280,55 @@ next edge reaches the block's registers at ``D + 12.5`` ns. The chip's own
 launch and capture registers on these paths should be clocked near ``D`` to
 make use of the budgets.
 
-In release 1.0 the registers that drive ``dec_*`` lay 1.2 to 2.0 mm from the
-east pins, and the decision outputs' clock-to-pin delay took much of the 7.8
-ns that the 4.4 ns output delay leaves inside. The figures are from the timer
-on the final database of ``clean-13`` with the sign-off's parasitics and the
-``func`` constraints.
+Release 1.1 holds the 19 registers that drive ``dec_*`` beside the east pins
+(floorplan document, section Placement), so a decision's clock-to-pin delay
+is the register's clock-to-output and about 50 um of wire. In release 1.0
+they lay 1.2 to 2.0 mm from the pins, and the delay took much of the 7.8 ns
+that the 4.4 ns output delay leaves inside. The delay below is counted from
+the clock pin that the output delays count from (the register nearest the
+mean arrival), read by ``make output-report`` (``flow/output_timing.tcl``) on
+the final database with the sign-off's parasitics and the ``func``
+constraints. Release 1.0's figures came from a query on ``clean-13`` that was
+not kept, so only its slack columns compare exactly.
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - clock to pin (ns)
+     - release
+     - clock to pin, late (ns)
+     - clock to pin, early (ns)
      - worst output slack (ns)
      - run
    * - ss_100C_1v60
+     - 1.1
+     - 0.90 to 1.38
+     - 0.78 to 1.17
+     - 6.39 setup, 0.73 hold
+     - ``clean-17``
+   * - ff_n40C_1v95
+     - 1.1
+     - 0.31 to 0.45
+     - 0.28 to 0.40
+     - 7.32 setup, 0.23 hold
+     - ``clean-17``
+   * - ss_100C_1v60
+     - 1.0
      - 3.34 to 4.52
-     - 3.28, setup
+     - 
+     - 3.28 setup
      - ``clean-13``
    * - ff_n40C_1v95
+     - 1.0
      - 1.11 to 1.50
-     - 0.92, hold
+     - 
+     - 0.92 hold
      - ``clean-13``
 
-Release 1.1 holds the decision registers beside the east pins (floorplan
-document, section Placement), so the clock-to-pin delay is the register's own
-clock-to-output and a short wire, and it no longer moves with the layout. The
-output hold slack at ff shrinks with it. The release record gives both
-figures at ss and ff.
+The slowest decision output is ``dec_flags[5]`` at both corners. The chip
+sees a decision change no earlier than 0.28 ns after the block's mean clock
+arrival at ff, so its capture registers on ``dec_*`` should be clocked no
+later than that, less its own hold time.
 
 Resets
 ------
@@ -432,8 +457,9 @@ none. DRC and LVS see the SRAMs as the kit's black boxes.
 
 The slack of paths into and out of the SRAMs is therefore no better than
 these assumptions. In ``signoff-1`` hold at the snapshot RAM's ``din0[0]``
-missed by 3.5 ps at ff. In ``clean-13`` hold is met everywhere, by
-0.068 ns at ff at worst. We did not list the SRAM paths' own margins there.
+missed by 3.5 ps at ff. In release 1.1 (``clean-16``, ``clean-17``) hold is
+met everywhere, by 0.080 ns at ff at worst. We did not list the SRAM paths'
+own margins there.
 
 Hand-off views
 --------------
@@ -561,9 +587,11 @@ copies the LEF, the three models and the two mode files to ``views/``, and it
 refuses any file whose first line names a stage other than ``6_final``. The
 sign-off's rebuilt check then compares each committed view with the one just
 built, and Liberty figures may differ by 1% or 0.5 ps. The committed views
-come from the two-round ECO stage of fd8e630 run on ``clean-9``'s routed
-database, and ``clean-10b`` rebuilt them equal (``runs/close-6.rst``), as did
-``clean-12`` and the release run ``clean-13`` (``runs/release-1.0.rst``). The mode files name the register
+are release 1.1's, from the candidate ``clean-15`` (``runs/recovery-2.rst``).
+The release run ``clean-16`` and the later ``clean-17`` rebuilt all 13 view
+files byte for byte, the GDS and SPEF included, since those carry a fixed
+date (``runs/release-1.1.rst``). Release 1.0's views are those of its own
+commit (b833f4b). The mode files name the register
 nearest the mean clock arrival as the reference pin of the port delays, so any
 change to the routed design changes them, and the views are committed again
 after it.

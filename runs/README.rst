@@ -234,7 +234,7 @@ were locked after it, the list is ``tb/pending``.
      - 0
      - 745,560 (49%)
    * - ``dev1`` (``recovery-1``)
-     - a5c77df (flow of 464efae)
+     - c9e8b35 (flow of 464efae)
      - routed, ECO stage, whole sign-off command, SIGNOFF FAIL (clock-pin
        slew at tt, faults, record, views)
      - +0.067
@@ -244,10 +244,31 @@ were locked after it, the list is ``tb/pending``.
      - 0
      - 729,661 (48%)
    * - ``clean-15`` (``recovery-2``)
-     - a5c77df (flow 69caee9)
+     - c9e8b35 (flow 69caee9)
      - ``make signoff`` from a clean clone, complete, SIGNOFF FAIL on views,
        record and faults (answered in the next commit); four release-1.1
        targets open
+     - +0.082
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 730,118 (49%)
+   * - ``release-1.1`` (``clean-16``)
+     - c9e8b35 (flow 4f63bf8)
+     - ``make signoff`` from a clean clone, complete, SIGNOFF PASS without
+       the release bars (four release-1.1 targets open); layout equal to
+       ``clean-15``
+     - +0.082
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 730,118 (49%)
+   * - ``clean-17`` (``release-1.1``)
+     - c9e8b35 (flow 86b64b5)
+     - ``make signoff`` from a clean clone, complete, SIGNOFF PASS; all 13
+       view files byte-equal to ``clean-16``'s; the documents' figures
      - +0.082
      - 0
      - +0.080

@@ -37,7 +37,7 @@ Changes
 
    * - commit
      - change
-   * - a5c77df
+   * - c9e8b35
      - 84 clock gates on held register banks, each from the enable it had; a
        gate on each SRAM clock from its select; capture RAMs selected only
        for the chunk entries the trainer uses
@@ -54,7 +54,7 @@ Changes
    * - d87cece
      - the ECO stage repairs hold to 0.08 ns
 
-The function checks on a5c77df (``signoff run --only
+The function checks on c9e8b35 (``signoff run --only
 lock,design,bench,coverage,mutants``): 12 of 12 bench runs pass (latency 8,
 1000 symbols a kilocycle), 100% of lines and 99.64% of branches, 29 of 30
 mutants and 19 of 20 in control. The new survivor inverts bit 7 of the S1 miss
@@ -121,7 +121,7 @@ tree (skew 0.688), and two-level leaves with a gate or ``clkbuf_4`` above
 ``dev1``, routed and judged
 ---------------------------
 
-``dev1`` is the gated RTL of a5c77df with the tree of ``cj`` (gate clones of
+``dev1`` is the gated RTL of c9e8b35 with the tree of ``cj`` (gate clones of
 24, ``clkbuf_8`` leaves), placed and routed on four to six threads in a
 worktree beside the project, with the ECO stage at the flow's 0.05 ns hold
 margin, then the whole sign-off command (``-D flow=dev1 -D

@@ -163,12 +163,75 @@ Each stands in ``tb/pending`` with its best figure and cause.
 Layout
 ------
 
-``runs/recovery-2.png`` is ``clean-15``'s routed design; ``clean-16`` rebuilt
-the same layout (equal record and views), and no picture of its own was
-drawn.
+``runs/recovery-2.png`` is the routed design of release 1.1. ``make picture``
+on ``clean-17``'s final database (below) drew it again byte for byte, so it
+is not committed twice.
 
-Not done in this run: the decision outputs' clock-to-pin delay at ss and ff
-for ``doc/integration.rst`` (it still gives release 1.0's); the area
-document's final tables from this run's ``area_record.txt`` (the step
-passed, the tables were not regenerated); the release bars, for the four
-rows above.
+Rebuild for the documents (``clean-17``)
+----------------------------------------
+
+The release run's build was not kept, so the figures that the documents
+still gave from release 1.0 were read from a rebuild. ``clean-17`` is ``make
+signoff`` from a clean clone of 86b64b5 in ``/work/clean-17``, beside the
+project, default threads, 2026-12-22 17:00 to 19:24 (2 h 23 min). The
+commits after 4f63bf8 change only documents and records, so the flow's
+inputs are those of ``clean-16``::
+
+   PASS  flow (4246 s)
+   PASS  extract (139 s)
+   PASS  eco (1555 s)
+   PASS  views (151 s)
+   PASS  signoff-run (1920 s)
+   ...
+   PASS  targets (63 s)
+   PASS  area-record (62 s)
+   15 passed, 0 failed
+
+   SIGNOFF PASS bluetail_eq: 32 passed; not applicable: frozen, levels
+
+``record`` passed 17 of 17, ``rebuilt`` 6 of 6 and ``faults`` 9 of 9, and
+all 13 files of ``build/views`` have the SHA-256 listed above, the GDS and
+the three SPEF files included. The figures of the table above are therefore
+``clean-17``'s too. From its databases, with the scripts named:
+
+* Decision outputs (``make output-report``, ``flow/output_timing.tcl``, the
+  sign-off command's parasitics, ``func``): clock to pin 0.90 to 1.38 ns at
+  ss and 0.31 to 0.45 ns at ff (0.28 ns early), worst output slack 6.39 ns
+  setup at ss and 0.23 ns hold at ff. Release 1.0 gave 3.34 to 4.52 ns and
+  3.28 ns at ss. The integration document (section Port budgets) has the
+  table.
+* Clock cells (``flow/clock_cells.tcl``, now with the roles of release 1.1's
+  leaf level): 1 port buffer, 31 tree-builder buffers, 66 ``clkbuf_4``
+  parents and 387 leaf buffers for ``sym_clk``, 10 cells for ``sys_clk``,
+  495 in all (9,924.5 um2), and 137 gates (the RTL's 90 and 47 clones).
+* Placement buffers (``flow/buffer_report.tcl``): 9,024 repair buffers on
+  5,045 nets, 847 of them on the resets and ``scan_en``.
+* Cells by stage (``flow/area_record.tcl`` of 9b65983, which counts the leaf
+  level as clock tree at the clock tree stage, and ``flow/area_tables.py``).
+* Register positions (``flow/report_layout.tcl``): the 19 decision registers
+  at x = 2,875 to 2,890 um, 40 to 55 um from their pins.
+
+The area document (Final figures, Placement buffers, Clock tree), the
+floorplan document (Clocks, Placement) and the integration document (Static
+drop, Insertion delay and skew, Port budgets) now give these figures.
+
+Two more readings bear on the open clock rows:
+
+* The latest register at the tree step of ``clean-17`` (ss with the 5% late
+  derate, placement parasitics, 4.336 ns) sees eight stages below the pin:
+  the port buffer (0.61 ns, driving 0.35 pF of wire to the root), the root
+  and four levels of the tree builder's ``clkbuf_16`` tree (0.38 to 0.68 ns
+  each, 2.54 ns together), a ``clkbuf_4`` parent (0.67 ns) and a leaf buffer
+  (0.42 ns). The cells take nearly all of it, so a lower-resistance trunk
+  layer would gain little (met3 has 0.16 ohm/um in the platform's estimate);
+  the tree builder's binary levels are what a trunk of our own would have to
+  replace.
+* Sizing the six SRAM gates and leaf buffers down (``sdlclkp_2`` and
+  ``clkbuf_4``, and each alone) on the same database moved the SRAM pins by
+  at most 13 ps (0.363 to 0.350 ns from the register mean). The furthest pin
+  (``u_capture_ram3``) hangs below a tree-builder buffer that drives only six
+  loads and arrives early, so its offset comes from the tree above it.
+
+Both were one-off scripts on a copy of the database and are not committed.
+
+Not done: the release bars, for the four rows above.

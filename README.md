@@ -9,31 +9,35 @@ captured S2 pilot, and a per-block SNR estimator that picks one of eight modes.
 It is one flat level, `bluetail_eq`, on sky130_fd_sc_hd with the fab's
 restricted cell list and six OpenRAM macros.
 
-![routed layout](runs/release-1.0.png)
+![routed layout](runs/recovery-2.png)
 
-*Run `clean-13` (release 1.0, `make signoff RELEASE=1` from a clean clone of b833f4b, `runs/release-1.0.rst`), the routed design after the ECO stage: the six SRAMs (grey) in their two rows, flops
-coloured by unit (FFE red, DFE orange, trainer blue, correlator green, SNR
-magenta, control cyan, link yellow) and other cells light grey.*
+*Release 1.1, the routed design after the ECO stage (run `clean-15`; the
+release run `clean-16` and the rebuild `clean-17` gave the same layout, and
+`clean-17`'s drawing is equal byte for byte): the six SRAMs (grey) in their
+two rows, flops coloured by unit (FFE red, DFE orange, trainer blue,
+correlator green, SNR magenta, control cyan, link yellow) and other cells
+light grey. Release 1.0's picture is `runs/release-1.0.png`.*
 
-**Status: release 1.0 is the signed-off release** (tag `v1.0`, b833f4b, run
-`clean-13`, `runs/release-1.0.rst`): SIGNOFF PASS with the release bars, 32
-checks passing, nothing open. The figures of the table below are its own.
+**Status: release 1.1 (power and area recovery) is released without its
+release bars, with four of its targets open, so it is not signed off under
+`--release`.** The RTL clock-gates the register banks that hold their value
+and every SRAM clock, and the clock tree's two bottom levels are built by
+location with the gates at the roots of their subtrees (`runs/recovery-1.rst`).
+The release run `clean-16`, `make signoff` from a clean clone of 4f63bf8
+beside the project (tag `v1.1`, `runs/release-1.1.rst`), passed all 15 steps,
+and the sign-off command ended in SIGNOFF PASS with 32 checks (`lock`,
+`record` 17 of 17, `rebuilt`, `faults` 9 of 9 among them). It rebuilt the
+candidate `clean-15`'s layout, and `clean-17`, the same from a clean clone of
+86b64b5, rebuilt it again with all 13 view files byte-equal; the documents'
+release-1.1 figures are from `clean-17`. Four release-1.1 targets stand open
+in `tb/pending` (table below), so the runs were made without `RELEASE=1`; the
+sign-off command refuses the release bars while that list has rows.
 
-**Release 1.1 (power and area recovery) is released without its release
-bars, with four of its targets open.** The RTL clock-gates the register banks
-that hold their value and every SRAM clock, and the clock tree's two bottom
-levels are built by location with the gates at the roots of their subtrees
-(`runs/recovery-1.rst`). The release run `clean-16`, `make signoff` from a
-clean clone of 4f63bf8 beside the project (`runs/release-1.1.rst`, tag
-`v1.1`), passed all 15 steps, and the sign-off command ended in SIGNOFF PASS
-with 32 checks (`lock`, `record` 17 of 17, `rebuilt`, `faults` 9 of 9 among
-them). It rebuilt the candidate `clean-15`'s layout (`runs/recovery-2.rst`):
-equal record and views. Four release-1.1 targets stand open in `tb/pending`
-(table below), so the run was made without `RELEASE=1`; the sign-off command
-refuses the release bars while that list has rows. Release 1.0 (tag `v1.0`,
-`runs/release-1.0.rst`) is the release that passed them.
+**Release 1.0** (tag `v1.0`, b833f4b, run `clean-13`, `runs/release-1.0.rst`)
+is the release that passed the release bars: SIGNOFF PASS with them, 32
+checks passing, nothing open. It stays buildable from its own commit.
 
-| release 1.1 target | release 1.0 (`clean-13`, b833f4b) | release 1.1 (`clean-16`, 4f63bf8; same figures as `clean-15`) | target | |
+| release 1.1 target | release 1.0 (`clean-13`, b833f4b) | release 1.1 (`clean-16`, 4f63bf8; equal in `clean-15` and `clean-17`) | target | |
 |---|---|---|---|---|
 | power at tt | 79.92 mW | 60.52 mW | at most 72.0 | met |
 | clock network power at tt | 12.74 mW | 7.02 mW | at most 8.0 | met |
@@ -44,7 +48,11 @@ refuses the release bars while that list has rows. Release 1.0 (tag `v1.0`,
 | SRAM clock pins from the register mean, ss | 0.453 ns | 0.353 ns | within 0.30 | open |
 | setup at ss, hold at ff | +0.041, +0.068 ns | +0.082, +0.080 ns | no smaller | met |
 
-The open rows and their causes are in `tb/pending`. In short, the second
+The open rows and their causes are in `tb/pending`, and the attempts on
+each are in `runs/release-1.1.rst` (The open targets and their attempts). In
+short, the pin, the root and the four binary levels of the tree builder's
+tree take about 3.2 of the latest register's 4.3 ns at the tree step, nearly
+all of it in the cells, and the second
 stage below the tree builder's tree (a gate or `clkbuf_4` over up to three
 leaf buffers) spreads the arrivals by about 0.3 ns and clocks the SRAMs
 early; a structure with the gates as the leaves balanced better (0.474 ns
@@ -84,27 +92,32 @@ and stage-5 misses. The select was then written so that Icarus elaborates it
 (203f982, from `close-3`'s failing reset simulation of the RTL). For release
 1.1 the register banks that hold their value and the SRAM clocks were gated
 and the capture RAMs are selected only for the entries the trainer uses
-(a5c77df, from the power by unit of release 1.0, `runs/recovery-1.rst`).
+(c9e8b35, from the power by unit of release 1.0, `runs/recovery-1.rst`).
 Any further change needs the same.
 
 ## Targets and measured results
 
-| target | specification | measured | run, commit |
+Release 1.1's figures are from the sign-off command of the release run
+`clean-16` (c9e8b35 RTL, flow 4f63bf8), which `clean-17` (86b64b5) repeated
+exactly; a row that changed from release 1.0 gives release 1.0's figure
+(`clean-13`, b833f4b) beside it.
+
+| target | specification | release 1.1 (`clean-16`, `clean-17`) | release 1.0 (`clean-13`), where it differs |
 |---|---|---|---|
-| symbol clock | 80 MHz (12.5 ns) at ss_100C_1v60, 0.33 ns setup uncertainty, 5% OCV | met in both modes, +0.041 ns at ss (sign-off's extraction, after the ECO stage) | `clean-13`, b833f4b (RTL 203f982) |
-| system clock | 50 MHz (20 ns) | met in both modes | `clean-13`, b833f4b |
-| hold | 50 ps uncertainty, at ss and ff | met, +0.068 ns at ff after the ECO stage (+0.028 before it) | `clean-13`, b833f4b |
-| port budgets | rx 5.0 ns in, dec 4.4 ns out, cfg 10 ns each way, from the mean clock arrival | met (`sdc`, `constrained`, `slack` items of the ports pass); port registers within 0.257 ns (`sym_clk`) and 0.015 ns (`sys_clk`) of the mean arrival at ss | `clean-13`, b833f4b |
-| latency | at most 8 symbol clocks, same in every mode and across swaps | 8 (`bench_latency_cycles`) in every bench run, RTL and final netlist | `clean-13`, b833f4b |
-| throughput | one symbol per clock | 1000 decisions per 1000 cycles (`bench_symbols_per_kcycle`), which the mode table turns into 265.0 Mb/s of payload in mode 7 | `clean-13`, b833f4b |
-| modes | func and 20 MHz shift, full scan, clock gating | both modes timed; 8 chains shift through in the gate-level scan simulation of the final netlist; 4 clock gates | `clean-13`, b833f4b |
-| cell list | zero off-list instances at every stage | zero at every stage from synthesis to the ECO's routed database | `clean-13`, b833f4b |
-| size | about 37,000 cells (estimate), `FFE_TAPS` 12 to 20 | 65,002 cells synthesized at `FFE_TAPS` = 12 (sign-off's count, without the six SRAMs); `size` passes; planned size 65,002 cells from trial synthesis, sign-off ceiling 74,000 (twice the estimate), which 16 and 20 taps exceed (74,683 and 83,458 cells) | `clean-13`, b833f4b; planned size `trial-3`, 380801a (RTL of 203f982) |
-| outline | 2:1, long axis west to east, 46% starting utilization | die 2930.66 x 1487.84 um (4,360,353 um2, within the 4,365,000 goal), core 2910.42 x 1455.20 um, 46.5% at start, 49.1% routed | `clean-13`, b833f4b |
-| layers | met1 to met5 | met1 to met5 | `clean-13`, b833f4b |
-| IR drop | within 3% per rail, each SRAM at 5 mW | 0.19% VDD, 0.18% VSS at the workload's 79.9 mW (tt), fed only at the edge pins on met5; estimates, since the SRAM views are typical only | `clean-13`, b833f4b |
-| DRC, LVS | the kit's decks, no marker | both pass (SRAMs as the kit's black boxes, density not checked) | `clean-13`, b833f4b |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 32 checks passing (`record` compared), in `make signoff RELEASE=1` from a clean clone of b833f4b | `clean-13`, b833f4b |
+| symbol clock | 80 MHz (12.5 ns) at ss_100C_1v60, 0.33 ns setup uncertainty, 5% OCV | met in both modes, +0.082 ns at ss (sign-off's extraction, after the ECO stage), worst path the register write's decode into a trainer commit gate | +0.041 ns |
+| system clock | 50 MHz (20 ns) | met in both modes | |
+| hold | 50 ps uncertainty, at ss and ff | met, +0.080 ns at ff after the ECO stage | +0.068 ns |
+| port budgets | rx 5.0 ns in, dec 4.4 ns out, cfg 10 ns each way, from the mean clock arrival | met (`sdc`, `constrained`, `slack` items of the ports pass); port registers within 0.323 ns (`sym_clk`) and 0.027 ns (`sys_clk`) of the mean arrival at ss; decision outputs 0.90 to 1.38 ns clock to pin at ss (`make output-report`, `clean-17`) | 0.257 and 0.015 ns; 3.34 to 4.52 ns |
+| latency | at most 8 symbol clocks, same in every mode and across swaps | 8 (`bench_latency_cycles`) in every bench run, RTL and final netlist | |
+| throughput | one symbol per clock | 1000 decisions per 1000 cycles (`bench_symbols_per_kcycle`), which the mode table turns into 265.0 Mb/s of payload in mode 7 | |
+| modes | func and 20 MHz shift, full scan, clock gating | both modes timed; 8 chains shift through in the gate-level scan simulation of the final netlist; 90 clock gates in the RTL, 137 with the tree's clones | 4 clock gates |
+| cell list | zero off-list instances at every stage | zero at every stage from synthesis to the ECO's routed database | |
+| size | about 37,000 cells (estimate), `FFE_TAPS` 12 to 20 | 65,336 cells synthesized at `FFE_TAPS` = 12 (sign-off's count, without the six SRAMs); `size` passes against the ceiling of 74,000 (twice the estimate), which 16 and 20 taps exceed (74,683 and 83,458 cells in `trial-3`, 380801a, on the RTL of 203f982) | 65,002 cells |
+| outline | 2:1, long axis west to east, 46% starting utilization | die 2930.66 x 1487.84 um (4,360,353 um2, within the 4,365,000 goal), core 2910.42 x 1455.20 um, 46.7% at the floorplan, 48.8% routed | 49.1% routed |
+| layers | met1 to met5 | met1 to met5 | |
+| IR drop | within 3% per rail, each SRAM at 5 mW | 0.15% VDD, 0.14% VSS at the workload's 60.5 mW (tt), fed only at the edge pins on met5; estimates, since the SRAM views are typical only | 0.19% and 0.18% at 79.9 mW |
+| DRC, LVS | the kit's decks, no marker | both pass (SRAMs as the kit's black boxes, density not checked) | |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 32 checks passing (`record` compared), in `make signoff` from a clean clone, without the release bars, which the four open release-1.1 targets bar | SIGNOFF PASS with the release bars (`make signoff RELEASE=1`) |
 
 ## Running it
 
@@ -161,7 +174,7 @@ from the model), `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make views-commit` (copies the hand-off views of the final
 design to `views/`), `make check-cells`, `make check-floorplan`,
 `make report-placed` (setup slack by unit and the DFE loop paths),
-`make clock-report` and `make picture`.
+`make clock-report`, `make output-report` (the decision outputs' clock-to-pin delay and slack at ss and ff), `make picture` (`PICTURE_ODB=` another database) and `make counter-test`.
 
 Tools it needs, all used where they are installed: the `signoff` command (the
 project's sign-off, which runs Verilator for the bench), OpenROAD-flow-scripts
