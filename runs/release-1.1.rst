@@ -234,4 +234,10 @@ Two more readings bear on the open clock rows:
 
 Both were one-off scripts on a copy of the database and are not committed.
 
+The counter test (``make counter-test``, 07378ef) came after ``clean-17``'s
+clone. Its planted bad copy is registered with the sign-off command as a
+fault, and ``signoff run --only faults`` on ``clean-17``'s build at 569fa6b
+passed 10 of 10 (``counter-test-rtl`` among them). The release runs judged
+the nine faults before it.
+
 Not done: the release bars, for the four rows above.
