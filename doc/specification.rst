@@ -579,7 +579,8 @@ Clocks, resets and modes
 The two clocks are asynchronous. Setup uncertainty is 0.33 ns and hold
 uncertainty 0.05 ns in both modes. Setup is signed off at ss_100C_1v60 and hold
 at ss_100C_1v60 and ff_n40C_1v95, with 5% early and late derates on cells and
-nets and 10% on the SRAMs, which have typical views only.
+nets and 10% on the SRAMs' arcs and on their setup and hold checks, since they
+have typical views only.
 
 Port budgets count from the mean clock arrival at the registers. A sample
 arrives 5.0 ns after the sym_clk edge and goes straight into the west port

@@ -30,6 +30,8 @@ set_timing_derate -late 1.05 -net_delay
 # The SRAMs have a typical view only, so their delays and checks get 10%.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_*]
+set_timing_derate -early 0.90 -cell_check [get_lib_cells */sky130_sram_*]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */sky130_sram_*]
 
 # Electrical
 # Every pin is held to 0.5 ns. The SRAMs' address and mask pins carry a 0.04 ns limit that
