@@ -340,12 +340,12 @@ store, about twice the estimate.
 
 The planned size is therefore 65,002 cells, the flat trial synthesis at
 ``FFE_TAPS`` = 12 in ``trial-3`` (65,008 with the six SRAMs, as Yosys counts
-them). The table below is from that run as well. The sign-off ceiling is
-74,000 cells, twice the 37,000 estimate, which is the size that the
-specification's limits carry. It bounds the block and is not a second estimate
-of it. The sign-off's size check compares the synthesized netlist with this
-figure and allows up to 1.5 times it. At 16 taps the block would be 683 cells
-over the ceiling, and at 20 taps 9,458 over. With the clock gates of release
+them). The table below is from that run as well. The specification's limits
+carry 74,000 cells, twice the 37,000 estimate. The sign-off's size check
+compares the synthesized netlist with 1.5 times that figure, 111,000 cells,
+which the 16- and 20-tap trials meet as well (74,683 and 83,458 cells). The
+bound does not decide ``FFE_TAPS``, which is 12 because that setting comes
+nearest the estimate. With the clock gates of release
 1.1 (RTL of c9e8b35) the synthesized netlist has 65,336 cells (sign-off's
 count in ``clean-16``), and with ABC's fixed mapping target (above) 63,586
 cells (``clean-18``), the planned size from release 1.2 on. The

@@ -469,14 +469,14 @@ SRAM views
 ----------
 
 The kit gives the three SRAMs a Liberty view at TT_1p8V_25C only. The block is
-timed at ss_100C_1v60 and ff_n40C_1v95 with that view and a derate of 10%
-(late 1.10, early 0.90) on the SRAMs' arcs and on their setup and hold
-checks. Left unchecked at ss and ff are the SRAMs' own access time, setup and
-hold at their pins, and their power, which the analysis takes as 5 mW each. The flow also drops the views' 0.04 ns
-transition limit on the address and mask pins, which no driver meets, and
-holds those pins to the constraints' 0.5 ns, and it gives each SRAM input an
-assumed gate area of 0.06 um2 for antenna repair, since the kit's LEFs have
-none. DRC and LVS see the SRAMs as the kit's black boxes.
+timed at ss_100C_1v60 and ff_n40C_1v95 with that view and a derate of 10% (late
+1.10, early 0.90) on the SRAMs' arcs and on their setup and hold checks. Left
+unchecked at ss and ff are the SRAMs' own access time, setup and hold at their
+pins, and their power, which the analysis takes as 5 mW each. The flow also
+drops the views' 0.04 ns transition limit on the address and mask pins, which
+no driver meets, and holds those pins to the constraints' 0.5 ns, and it gives
+each SRAM input an assumed gate area of 0.06 um2 for antenna repair, since the
+kit's LEFs have none. DRC and LVS see the SRAMs as the kit's black boxes.
 
 The slack of paths into and out of the SRAMs is therefore no better than
 these assumptions. In ``signoff-1`` hold at the snapshot RAM's ``din0[0]``

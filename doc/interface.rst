@@ -180,7 +180,9 @@ waiting as the sender goes idle, the read response goes first. Otherwise each
 packet leaves once it has crossed to sys_clk and the sender is idle, so a read
 that the register file answers at least eight symbol clocks before a verdict
 is sent ahead of that verdict's report, and one answered eight or more clocks
-after it follows the report. The two crossings take different times, so a read
+after it follows the report. The register file answers a register read at the
+fourth ``sym_clk`` edge after the ``sys_clk`` edge that takes its word, or at
+the fifth when the two edges nearly coincide. The two crossings take different times, so a read
 answered closer to a verdict can go either side of its report, and the host
 tells the packets apart by bits 15:14 of their first word. A rate report is
 made at every verdict and held in its own register until sent. A verdict that
@@ -226,7 +228,7 @@ writes to them or to read-only registers are ignored. Counters saturate at
      - ``CORR_THRESH``
      - RW
      - 96
-     - 7:0 S1 match threshold
+     - 7:0 S1 match threshold, unsigned, so 129 to 255 never match
    * - 0x05
      - ``MISS_LIMIT``
      - RW
@@ -416,6 +418,9 @@ Requests that meet
    * - sym_clk reset during a request
      - the sys_clk side's request and any response are dropped, and the
        register file returns to its reset values
+   * - sys_clk reset while a rate report is held or half sent
+     - the report is dropped. A verdict while the link is in reset makes no
+       report and counts none in ``REPORTS_LOST``
    * - either reset between the two words of a write
      - the sys_clk side is reset with it, so the half-taken packet is dropped
        and the first word taken after the reset starts a new packet

@@ -362,7 +362,8 @@ and has not been stored yet) and its staging slot.
    sym_clk reset.
 4. At a fade verdict with rollback enabled, the set of the current mode's slot
    is sent if that slot is valid, else the set of the next lower mode's slot if
-   valid. With neither valid, the current set is kept and nothing is sent.
+   valid. With neither valid, the current set is kept, nothing is sent, and
+   the run on the faded block goes on as with rollback off.
    While the DFE taps are held for precoding, only slots stored during the
    hold count as valid here (see Precoding and the DFE taps).
 
@@ -386,9 +387,12 @@ link write to ``PRECODE`` leaves precoding off and nothing armed to turn it on.
   the taps that are live when it runs, so after a rollback the held taps are
   the restored ones. ``STATUS`` bit 13 rises when the reload is done, at most
   ten clocks after the write when the shadows are free.
-* A hand-over set that is armed when the reload passes keeps its FFE taps and
-  gets the held ones. Its swap does not set the staging-live flag, because its
-  staging slot holds other taps, so it is never stored as a last good set.
+* A hand-over set that is armed when the reload starts keeps its FFE taps and
+  gets the held ones, also when its swap comes before the reload ends. Its
+  swap clears the staging-live flag and leaves the live set's slot as it was,
+  because its staging slot holds other taps, so it is never stored as a last
+  good set.
+* A run due while the reload runs does not start.
 * A second arming write during the hold does not restart it. When the hold
   ends before its reload has started, the reload is cancelled. A reload under
   way finishes, and bit 13 stays low.
@@ -539,8 +543,10 @@ last S2 symbol of S2_12 the block gets its verdict, with
   for the block's mode ``cur``.
 * The next mode is the forced one when ``CONTROL.force`` is set. Otherwise a
   lower candidate is taken at once, a higher one raises the mode by one only
-  after ``HYSTERESIS`` verdicts in a row have had a higher candidate, and an
-  equal one clears that count.
+  after ``HYSTERESIS`` verdicts in a row have had a higher candidate, and
+  otherwise the next mode is the block's mode. Lower, equal and higher are
+  against the block's mode. A lower or equal candidate, a rise and
+  ``CONTROL.force`` clear the count.
 * Every verdict sends a rate report (``doc/interface.rst``).
 
 The next mode is a request to the far end and never changes the slicer by
@@ -660,10 +666,10 @@ list gives 65,002 cells at 12 taps, 74,683 at 16 and 83,458 at 20 (``trial-3``,
 commit 380801a with the RTL of 203f982, in the cell list and area document,
 section FFE_TAPS), about 2,300 cells a tap. We therefore set ``FFE_TAPS`` to
 12, the setting nearest the estimate, and the planned size is the 65,002 cells
-of trial synthesis at 12 taps. The sign-off ceiling is 74,000 cells, twice the
-estimate, which is the figure that the sign-off limits carry. It is a bound,
-not the planned size. At 16 taps the block is 683 cells over the ceiling and
-at 20 taps 9,458 over, so only 12 taps stays within it. The clock gates of
+of trial synthesis at 12 taps. The sign-off limits carry 74,000 cells, twice
+the estimate, and the size check allows up to 1.5 times that, 111,000
+synthesized cells, which every setting meets. It is a bound, not the planned
+size, so it does not decide ``FFE_TAPS``. The clock gates of
 release 1.1 (RTL of c9e8b35) take the synthesized netlist to 65,336 cells in
 the sign-off's count (``clean-16``), and with ABC's fixed mapping target
 (2e13324, area document) the same RTL synthesizes to 63,586 cells

@@ -421,8 +421,8 @@ Records
   with the stage-7 candidates completed ahead of the select; 66,164 cells at
   12 taps, the planned size until ``trial-3``.
 * ``trial-3.rst``: the same trials on the Icarus-clean stage-7 select; 65,002
-  cells at 12 taps, the planned size, with 16 and 20 taps over the 74,000-cell
-  sign-off ceiling.
+  cells at 12 taps, the planned size, and 74,683 and 83,458 cells at 16 and
+  20 taps.
 
 RTL since the freeze
 --------------------

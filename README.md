@@ -110,7 +110,7 @@ exactly; a row that changed from release 1.0 gives release 1.0's figure
 | throughput | one symbol per clock | 1000 decisions per 1000 cycles (`bench_symbols_per_kcycle`), which the mode table turns into 265.0 Mb/s of payload in mode 7 | |
 | modes | func and 20 MHz shift, full scan, clock gating | both modes timed; 8 chains shift through in the gate-level scan simulation of the final netlist; 90 clock gates in the RTL, 137 with the tree's clones | 4 clock gates |
 | cell list | zero off-list instances at every stage | zero at every stage from synthesis to the ECO's routed database | |
-| size | about 37,000 cells (estimate), `FFE_TAPS` 12 to 20 | 65,336 cells synthesized at `FFE_TAPS` = 12 (sign-off's count, without the six SRAMs); `size` passes against the ceiling of 74,000 (twice the estimate), which 16 and 20 taps exceed (74,683 and 83,458 cells in `trial-3`, 380801a, on the RTL of 203f982) | 65,002 cells |
+| size | about 37,000 cells (estimate), `FFE_TAPS` 12 to 20 | 65,336 cells synthesized at `FFE_TAPS` = 12 (sign-off's count, without the six SRAMs); `size` passes against its bound of 111,000 synthesized cells (1.5 times the limits' 74,000, twice the estimate), which 16 and 20 taps would meet as well (74,683 and 83,458 cells in `trial-3`, 380801a, on the RTL of 203f982); `FFE_TAPS` is 12 because that setting comes nearest the estimate | 65,002 cells |
 | outline | 2:1, long axis west to east, 46% starting utilization | die 2930.66 x 1487.84 um (4,360,353 um2, within the 4,365,000 goal), core 2910.42 x 1455.20 um, 46.7% at the floorplan, 48.8% routed | 49.1% routed |
 | layers | met1 to met5 | met1 to met5 | |
 | IR drop | within 3% per rail, each SRAM at 5 mW | 0.15% VDD, 0.14% VSS at the workload's 60.5 mW (tt), fed only at the edge pins on met5; estimates, since the SRAM views are typical only | 0.19% and 0.18% at 79.9 mW |
