@@ -288,7 +288,7 @@ writes to them or to read-only registers are ignored. Counters saturate at
      - ``GAIN``
      - RO
      - 0
-     - 7:0 mean S1 sample magnitude of the picked phase
+     - 7:0 mean magnitude of the picked phase's samples at block positions 16 to 143, taken when the count reaches 143 and kept when a match moves the position
    * - 0x21
      - ``ERROR_POWER``
      - RO

@@ -442,8 +442,14 @@ Loss
   and the search starts again.
 
 While locked, the gain accumulator adds the magnitude of the picked phase's
-cursor sample over block positions 16 to 143, and at position 143 ``GAIN``
-takes the sum divided by 128 and the accumulator clears.
+cursor sample over block positions 16 to 143. When a pair takes position 143 as
+the next position, ``GAIN`` takes the sum divided by 128 and the accumulator
+clears, so each value of ``GAIN`` is the mean of the 128 samples at positions
+16 to 143 of one block. A match that moves its pair to position 143 from
+another position, in the window after a slip or at lock, takes nothing. The
+accumulator clears and ``GAIN`` keeps its value. After a reset ``GAIN``
+therefore reads 0 until the first block after lock has reached position 143,
+and after a later lock it keeps its last value until then.
 
 The correlator is clock-gated when locked, outside the 144 cycles that end
 with the window, since its history must hold 128 fresh pairs when the window

@@ -303,9 +303,12 @@ module eq_corr (
     end
   end
 
-  // gain over the picked phase's S1 samples
+  // Gain over the picked phase's S1 samples. Only a position 143 reached by the count takes the
+  // sum. A match that places its pair at 143 after a slip or at lock would take a partial sum, so
+  // it clears the sum instead and GAIN keeps its value.
   logic        gain_add;
   logic        gain_take;
+  logic        gain_clear;
   logic [7:0]  cursor;
   logic [7:0]  magnitude;
   logic [14:0] gain_sum;
@@ -322,15 +325,17 @@ module eq_corr (
     if (!rst_n) begin
       gain_add <= 1'b0;
       gain_take <= 1'b0;
+      gain_clear <= 1'b0;
     end else begin
-      gain_add <= new_seg == SEG_S1;
-      gain_take <= new_seg == SEG_S1 && new_s1_index == 7'd127;
+      gain_add <= seg == SEG_S1;
+      gain_take <= seg == SEG_S1 && offset == 15'd143;
+      gain_clear <= resync;
     end
   end
 
   eq_clock_gate u_gain_acc_gate (
     .clk         (clk),
-    .enable      (gain_add || gain_take),
+    .enable      (gain_add || gain_clear),
     .test_enable (scan_en),
     .gclk        (gain_acc_clk)
   );
@@ -339,7 +344,7 @@ module eq_corr (
     if (!rst_n) begin
       gain_acc <= 15'd0;
     end else begin
-      gain_acc <= gain_take ? 15'd0 : gain_sum;
+      gain_acc <= (gain_take || gain_clear) ? 15'd0 : gain_sum;
     end
   end
 
