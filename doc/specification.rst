@@ -385,8 +385,12 @@ link write to ``PRECODE`` leaves precoding off and nothing armed to turn it on.
   clock, to the shadows and to the trainer's accumulators. This reload waits
   while a hand-over is under way or a rollback owns the shadows, and it sends
   the taps that are live when it runs, so after a rollback the held taps are
-  the restored ones. ``STATUS`` bit 13 rises when the reload is done, at most
-  ten clocks after the write when the shadows are free.
+  the restored ones. A swap during the reload does not delay it. The tap sent
+  in the swap cycle is taken from its shadow, which is its live value from
+  that edge on, so the held set keeps the taps sent before the swap and takes
+  the armed set's values for the rest. ``STATUS`` bit 13 rises when the
+  reload is done, at most ten clocks after the write when the shadows are
+  free.
 * A hand-over set that is armed when the reload starts keeps its FFE taps and
   gets the held ones, also when its swap comes before the reload ends. Its
   swap clears the staging-live flag and leaves the live set's slot as it was,

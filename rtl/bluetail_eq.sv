@@ -71,6 +71,7 @@ module bluetail_eq #(
   logic [11:0]           coef_value;
   logic                  swap;
   logic [4:0]            coef_rd_index;
+  logic                  coef_rd_forward;
   logic [11:0]           ffe_coef_rd_value;
   logic [11:0]           dfe_coef_rd_value;
   logic                  blk_precode;
@@ -151,6 +152,7 @@ module bluetail_eq #(
     .coef_value      (coef_value),
     .swap            (swap),
     .coef_rd_index   (coef_rd_index),
+    .coef_rd_forward (coef_rd_forward),
     .coef_rd_value   (dfe_coef_rd_value),
     .dec_valid       (dec_valid),
     .dec_soft        (dec_soft),
@@ -381,6 +383,7 @@ module bluetail_eq #(
     .blk_precode       (blk_precode),
     .untrained         (untrained),
     .coef_rd_index     (coef_rd_index),
+    .coef_rd_forward   (coef_rd_forward),
     .ffe_coef_rd_value (ffe_coef_rd_value),
     .dfe_coef_rd_value (dfe_coef_rd_value),
     .train_start       (train_start),

@@ -71,6 +71,7 @@ module eq_ctrl #(
   output logic                   blk_precode,
   output logic                   untrained,
   output logic [4:0]             coef_rd_index,
+  output logic                   coef_rd_forward,
   input  logic [11:0]            ffe_coef_rd_value,
   input  logic [11:0]            dfe_coef_rd_value,
 
@@ -863,6 +864,9 @@ module eq_ctrl #(
   end
 
   // Narrow path. The held taps are read from the live set, so COEF reads wait during the reload.
+  // A swap in a reload cycle changes the live tap at the edge that writes it, so that tap is read
+  // from its shadow, the value it takes.
+  assign coef_rd_forward = reload_busy && swap;
   assign rb_we = rollback_send || reload_busy;
   assign rb_index = reload_busy ? 5'(FFE_TAPS) + 5'(reload_count) : rollback_coef;
   assign rb_value = reload_busy ? dfe_coef_rd_value : rollback_coef[0] ? rollback_hold : snap_ram_rdata[11:0];

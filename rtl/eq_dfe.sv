@@ -36,6 +36,7 @@ module eq_dfe #(
   input  logic                       swap,
 
   input  logic [4:0]                 coef_rd_index,
+  input  logic                       coef_rd_forward,
   output logic [11:0]                coef_rd_value,
 
   output logic                       dec_valid,
@@ -281,11 +282,16 @@ module eq_dfe #(
     end
   end
 
+  // A reload read in a swap cycle takes the shadow, which is the value the
+  // live tap holds from that edge on, so the shadow and the trainer get it too.
+  logic [11:0] b_read [1:8];
+
   always_comb begin
     coef_rd_value = '0;
     for (int i = 1; i <= 8; i++) begin
+      b_read[i] = coef_rd_forward ? b_shadow[i] : b_live[i];
       if (coef_rd_index == 5'(FFE_TAPS + i - 1)) begin
-        coef_rd_value = b_live[i];
+        coef_rd_value = b_read[i];
       end
     end
   end
