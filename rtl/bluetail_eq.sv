@@ -32,8 +32,8 @@ module bluetail_eq #(
   // ---------------------------------------------------------------- resets
 
   logic rst_n;
+  logic sys_channel_rst_n;
   logic sys_link_rst_n;
-  logic sym_link_rst_n;
 
   eq_reset_sync u_sym_reset (
     .clk       (sym_clk),
@@ -42,19 +42,21 @@ module bluetail_eq #(
     .rst_n     (rst_n)
   );
 
-  // Each half of the link is reset by both domains, so neither keeps a stale toggle.
+  // The link's sys_clk flops that carry the crossing take sym_rst_n alone, so a sys_clk reset
+  // never takes back a toggle that the sym_clk half may already have seen.
+  eq_reset_sync u_sys_channel_reset (
+    .clk       (sys_clk),
+    .rst_n_in  (sym_rst_n),
+    .test_mode (test_mode),
+    .rst_n     (sys_channel_rst_n)
+  );
+
+  // The parser's live level and the sender take either reset, so the link's ports drop at once.
   eq_reset_sync u_sys_link_reset (
     .clk       (sys_clk),
     .rst_n_in  (sys_rst_n && sym_rst_n),
     .test_mode (test_mode),
     .rst_n     (sys_link_rst_n)
-  );
-
-  eq_reset_sync u_sym_link_reset (
-    .clk       (sym_clk),
-    .rst_n_in  (sym_rst_n && sys_rst_n),
-    .test_mode (test_mode),
-    .rst_n     (sym_link_rst_n)
   );
 
   // ---------------------------------------------------------------- live equalizer
@@ -435,8 +437,9 @@ module bluetail_eq #(
     .cfg_out_valid (cfg_out_valid),
     .cfg_out_ready (cfg_out_ready),
     .cfg_out_data  (cfg_out_data),
+    .channel_rst_n (sys_channel_rst_n),
     .sym_clk       (sym_clk),
-    .sym_rst_n     (sym_link_rst_n),
+    .sym_rst_n     (rst_n),
     .req_ready     (req_ready),
     .req_valid     (req_valid),
     .req_write     (req_write),

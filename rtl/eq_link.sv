@@ -1,16 +1,17 @@
 // Packet link between sys_clk and the sym_clk register file.
 //
-// The sys_clk half parses request packets into held words and flips a request toggle. The sym_clk
-// half sees the toggle through eq_sync, passes the request to the register file and flips the
-// acknowledge toggle when it is done, with read data in a held word of its own. Rate reports cross
-// the same way in their own held words, and the sender puts out read responses ahead of reports.
-// Held words have no reset, so a request that was seen completes intact across a reset of the
-// other side, while each half is reset by both domains' resets.
+// The sys_clk half parses request packets into held words and flips a request toggle, which the
+// sym_clk half sees through eq_sync before it passes the request to the register file and flips the
+// acknowledge toggle, with read data in a held word of its own. Rate reports cross the same way in
+// their own held words, and the sender puts out read responses ahead of reports. A sys_clk reset
+// clears only the parser's live level and the sender, and the sym_clk half learns of it from live
+// through eq_sync, so each half decides in its own clock what becomes of a request or report.
 
 module eq_link (
   // sys_clk half
   input  logic        sys_clk,
   input  logic        sys_rst_n,
+  input  logic        channel_rst_n,
   input  logic        cfg_in_valid,
   output logic        cfg_in_ready,
   input  logic [15:0] cfg_in_data,
@@ -44,7 +45,7 @@ module eq_link (
   logic [15:0] hold_report0;
   logic [15:0] hold_report1;
 
-  // toggles and their synchronized copies
+  // toggles, levels and their synchronized copies
   logic req_toggle;
   logic req_toggle_sym;
   logic ack_toggle;
@@ -53,6 +54,10 @@ module eq_link (
   logic report_toggle_sys;
   logic report_ack;
   logic report_ack_sym;
+  logic live;
+  logic live_sym;
+  logic live_echo;
+  logic echo_down;
 
   eq_sync u_req_sync (
     .clk   (sym_clk),
@@ -63,14 +68,14 @@ module eq_link (
 
   eq_sync u_ack_sync (
     .clk   (sys_clk),
-    .rst_n (sys_rst_n),
+    .rst_n (channel_rst_n),
     .d     (ack_toggle),
     .q     (ack_toggle_sys)
   );
 
   eq_sync u_report_sync (
     .clk   (sys_clk),
-    .rst_n (sys_rst_n),
+    .rst_n (channel_rst_n),
     .d     (report_toggle),
     .q     (report_toggle_sys)
   );
@@ -80,6 +85,20 @@ module eq_link (
     .rst_n (sym_rst_n),
     .d     (report_ack),
     .q     (report_ack_sym)
+  );
+
+  eq_sync u_live_sync (
+    .clk   (sym_clk),
+    .rst_n (sym_rst_n),
+    .d     (live),
+    .q     (live_sym)
+  );
+
+  eq_sync u_live_echo_sync (
+    .clk   (sys_clk),
+    .rst_n (channel_rst_n),
+    .d     (live_sym),
+    .q     (live_echo)
   );
 
   // ---------------------------------------------------------------- sys_clk half
@@ -101,39 +120,64 @@ module eq_link (
 
   in_state_t  in_state;
   out_state_t out_state;
-  logic       live;
+  logic       link_up;
+  logic       request_open;
+  logic       header_load;
+  logic       data_load;
   logic       in_take;
   logic       out_take;
-  logic       request_open;
   logic       response_wait;
   logic       report_wait;
 
-  assign cfg_in_ready = live && (in_state == IN_HEADER || in_state == IN_DATA);
+  assign link_up = live && live_echo;
+  assign request_open = req_toggle != ack_toggle_sys;
+  assign header_load = cfg_in_valid && !request_open && in_state == IN_HEADER;
+  assign data_load = cfg_in_valid && !request_open && in_state == IN_DATA;
+  assign cfg_in_ready = link_up && !request_open && (in_state == IN_HEADER || in_state == IN_DATA);
   assign in_take = cfg_in_valid && cfg_in_ready;
   assign out_take = cfg_out_valid && cfg_out_ready;
-  assign request_open = req_toggle != ack_toggle_sys;
   assign response_wait = in_state == IN_RESPONSE;
-  assign report_wait = report_toggle_sys != report_ack;
+  assign report_wait = link_up && report_toggle_sys != report_ack;
 
   // request held words
+  // They load whenever a word is presented and no request is open, taken or not, so a flip of the
+  // request toggle always comes with the words it announces.
   always_ff @(posedge sys_clk) begin
-    if (in_take && in_state == IN_HEADER) begin
+    if (header_load) begin
       hold_write <= !cfg_in_data[15];
       hold_addr <= cfg_in_data[13:0];
     end
-    if (in_take && in_state == IN_DATA) begin
+    if (data_load) begin
       hold_data <= cfg_in_data;
     end
   end
 
-  // packet parser
+  // live level
+  // After a reset, live rises only once the sym_clk half's copy has been seen low at two edges.
+  // A report toggle flipped before that half saw the reset has crossed by then, and is absorbed.
   always_ff @(posedge sys_clk or negedge sys_rst_n) begin
     if (!sys_rst_n) begin
+      echo_down <= 1'b0;
       live <= 1'b0;
+    end else begin
+      echo_down <= !live_echo;
+      if (echo_down && !live_echo) begin
+        live <= 1'b1;
+      end
+    end
+  end
+
+  // packet parser
+  // The state and the request toggle take sym_rst_n alone. sys_rst_n clears live at once and the
+  // state at the next edge, so the held words' enables never move between edges, and at an edge
+  // where live falls the toggle alone decides whether the last word was taken.
+  always_ff @(posedge sys_clk or negedge channel_rst_n) begin
+    if (!channel_rst_n) begin
       in_state <= IN_HEADER;
       req_toggle <= 1'b0;
+    end else if (!live) begin
+      in_state <= IN_HEADER;
     end else begin
-      live <= 1'b1;
       case (in_state)
         IN_HEADER: begin
           if (in_take && cfg_in_data[15:14] == 2'b01) begin
@@ -171,7 +215,6 @@ module eq_link (
       out_state <= OUT_IDLE;
       cfg_out_valid <= 1'b0;
       cfg_out_data <= 16'd0;
-      report_ack <= 1'b0;
     end else begin
       case (out_state)
         OUT_IDLE: begin
@@ -201,31 +244,46 @@ module eq_link (
           if (out_take) begin
             out_state <= OUT_IDLE;
             cfg_out_valid <= 1'b0;
-            if (out_state == OUT_REPORT1) begin
-              report_ack <= !report_ack;
-            end
           end
         end
       endcase
     end
   end
 
+  // report acknowledge
+  // Until live rises, the acknowledge follows the report toggle, so a report that was waiting,
+  // half sent or still crossing when sys_rst_n fell is dropped.
+  always_ff @(posedge sys_clk or negedge channel_rst_n) begin
+    if (!channel_rst_n) begin
+      report_ack <= 1'b0;
+    end else if (!live) begin
+      report_ack <= report_toggle_sys;
+    end else if (out_take && out_state == OUT_REPORT1) begin
+      report_ack <= !report_ack;
+    end
+  end
+
   // ---------------------------------------------------------------- sym_clk half
 
   logic req_seen;
+  logic request_new;
+  logic request_drop;
   logic report_busy;
   logic report_load;
   logic rdata_clk;
   logic report_clk;
 
-  // A new request waits until the register file has finished any request from before a reset.
-  assign req_valid = req_toggle_sym != req_seen && req_ready;
+  // While the sys_clk half is down, no request is taken, one not yet taken is acknowledged without
+  // being made, and a verdict makes no report and counts none.
+  assign request_new = req_toggle_sym != req_seen;
+  assign request_drop = request_new && !live_sym;
+  assign req_valid = request_new && req_ready && live_sym;
   assign req_write = hold_write;
   assign req_addr = hold_addr;
   assign req_data = hold_data;
   assign report_busy = report_toggle != report_ack_sym;
-  assign report_lost = report_valid && report_busy;
-  assign report_load = report_valid && !report_busy;
+  assign report_lost = report_valid && report_busy && live_sym;
+  assign report_load = report_valid && !report_busy && live_sym;
 
   eq_clock_gate u_rdata_gate (
     .clk         (sym_clk),
@@ -256,12 +314,12 @@ module eq_link (
       ack_toggle <= 1'b0;
       report_toggle <= 1'b0;
     end else begin
-      if (req_valid) begin
+      if (req_valid || request_drop) begin
         req_seen <= req_toggle_sym;
       end
-      // The acknowledge follows the last request seen, so a completion left over from before a
-      // reset leaves it unchanged.
-      if (req_done) begin
+      if (request_drop) begin
+        ack_toggle <= req_toggle_sym;
+      end else if (req_done) begin
         ack_toggle <= req_seen;
       end
       if (report_load) begin

@@ -73,14 +73,15 @@ reason = "the SRAMs' 0.04 ns limit on address and mask pins ends their character
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_link.ack_toggle", "u_link.report_ack", "u_link.report_toggle", "u_link.req_toggle"]
-reason = "request, acknowledge and report toggles of the link, each through eq_sync's two flops"
+from = ["u_link.ack_toggle", "u_link.report_ack", "u_link.report_toggle", "u_link.req_toggle",
+        "u_link.live", "u_link.live_sym"]
+reason = "request, acknowledge and report toggles of the link, its live level into sym_clk and that copy's echo back into sys_clk, each through eq_sync's two flops"
 
 [[crossing]]
 scheme = "reset"
 from = ["sym_rst_n", "sys_rst_n"]
 modes = ["func"]
-reason = "both resets are asserted asynchronously and released through eq_reset_sync in each domain that uses them"
+reason = "each pin enters only eq_reset_sync chains in the clocks whose flops it clears, asserted at once and released after two edges of that clock: sym_rst_n on sym_clk (u_sym_reset) and on sys_clk (u_sys_channel_reset, u_sys_link_reset), sys_rst_n on sys_clk only (u_sys_link_reset); no sym_clk flop takes sys_rst_n, which reaches that side only as the link's live level through eq_sync"
 
 [[crossing]]
 scheme = "qualified"

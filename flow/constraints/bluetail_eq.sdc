@@ -98,10 +98,10 @@ set_false_path -hold -from [get_ports {sym_rst_n sys_rst_n}]
 
 # Clock crossings in the link
 # The clocks are asynchronous. Every crossing ends on a synchronizer's first stage (the
-# toggles) or starts at a held word that is stable while its toggle crosses. Each is bounded
-# to one symbol period and has no hold check.
-set sym_first_stages [get_cells {u_link.u_req_sync.meta* u_link.u_report_ack_sync.meta*}]
-set sys_first_stages [get_cells {u_link.u_ack_sync.meta* u_link.u_report_sync.meta*}]
+# toggles and the live level with its echo) or starts at a held word that is stable while its
+# toggle crosses. Each is bounded to one symbol period and has no hold check.
+set sym_first_stages [get_cells {u_link.u_req_sync.meta* u_link.u_report_ack_sync.meta* u_link.u_live_sync.meta*}]
+set sys_first_stages [get_cells {u_link.u_ack_sync.meta* u_link.u_report_sync.meta* u_link.u_live_echo_sync.meta*}]
 
 # Synthesis names a held word after the register or after the link output that it drives,
 # whichever it keeps for the net, so both names are looked for and the set must not be empty.
@@ -116,12 +116,12 @@ set sys_held [held_words {u_link.hold_write* u_link.hold_addr* u_link.hold_data*
   u_link.req_write* u_link.req_addr* u_link.req_data*}]
 set sym_held [held_words {u_link.hold_rdata* u_link.hold_report0* u_link.hold_report1*}]
 
-# request and report-acknowledge toggles into sym_clk synchronizers
+# request toggle, report acknowledge and live level into sym_clk synchronizers
 set_max_delay 12.5 -ignore_clock_latency -from [get_clocks sys_clk] -to $sym_first_stages
 # asynchronous crossing: no hold relation between the clocks
 set_false_path -hold -from [get_clocks sys_clk] -to $sym_first_stages
 
-# acknowledge and report toggles into sys_clk synchronizers
+# acknowledge and report toggles and the live echo into sys_clk synchronizers
 set_max_delay 12.5 -ignore_clock_latency -from [get_clocks sym_clk] -to $sys_first_stages
 # asynchronous crossing: no hold relation between the clocks
 set_false_path -hold -from [get_clocks sym_clk] -to $sys_first_stages
