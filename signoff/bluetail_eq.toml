@@ -84,6 +84,12 @@ modes = ["func"]
 reason = "each pin enters only eq_reset_sync chains in the clocks whose flops it clears, asserted at once and released after two edges of that clock: sym_rst_n on sym_clk (u_sym_reset) and on sys_clk (u_sys_channel_reset, u_sys_link_reset), sys_rst_n on sys_clk only (u_sys_link_reset); no sym_clk flop takes sys_rst_n, which reaches that side only as the link's live level through eq_sync"
 
 [[crossing]]
+scheme = "other"
+from = ["sym_rst_n", "sys_rst_n"]
+modes = ["shift"]
+reason = "in shift, test_mode bypasses every eq_reset_sync, so both pins reach each flop's reset directly; the test program holds both high while the chains shift (Bluetail-EQ integration, section Test mode)"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_link.hold_rdata", "u_link.hold_report0", "u_link.hold_report1"]
 to = ["u_link.cfg_out_data"]
