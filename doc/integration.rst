@@ -357,12 +357,13 @@ Resets
 ------
 
 Both resets are active low, asserted asynchronously and released through a
-two-flop synchronizer (``eq_reset_sync``) in each domain that uses them. The
-chip may therefore assert and release them at any time. A synchronizer's
-output rises after the second rising edge of its clock that follows the pin's
-rise, so the registers first load new values at the third edge. Each reset
-pin is bounded by ``set_max_delay 12.5`` to its synchronizers (in test mode
-to every register) and has no hold or removal check.
+two-flop synchronizer (``eq_reset_sync``) in each clock whose flops they
+clear. The chip may therefore assert and release them at any time. A
+synchronizer's output rises after the second rising edge of its clock that
+follows the pin's rise, so the registers first load new values at the third
+edge. Each reset pin is bounded by ``set_max_delay 12.5`` to its
+synchronizers (in test mode to every register) and has no hold or removal
+check.
 
 .. list-table::
    :header-rows: 1
@@ -375,14 +376,31 @@ to every register) and has no hold or removal check.
      - west, met3
      - the whole ``sym_clk`` domain to its power-up state: register file,
        block timing, trainer, snapshot valid bits and the link's ``sym_clk``
-       half, and with the other reset the link's ``sys_clk`` half
+       half. It also resets the whole ``sys_clk`` half of the link, through
+       synchronizers on ``sys_clk``
      - the RAM contents, except that the reference builder refills the
        reference RAM, which takes 416 clocks
    * - ``sys_rst_n``
      - north, met2
-     - the link's ``sys_clk`` half, and with the other reset its ``sym_clk``
-       half
-     - the datapath, which runs on
+     - the link's packet parser and sender
+     - the datapath and the register file, which run on, and the link's
+       toggles with their synchronizers
+
+No ``sym_clk`` flop takes ``sys_rst_n``. The ``sym_clk`` half of the link
+learns of a ``sys_clk`` reset from the parser's live level, which crosses
+through ``eq_sync``. It then takes no new request and makes no rate report,
+while a request that it has already taken completes. The toggles keep their
+state through a ``sys_clk`` reset, so the reset never takes back a request
+that the ``sym_clk`` side may have seen.
+
+Either reset clears ``cfg_in_ready``, ``cfg_out_valid`` and ``cfg_out_data``
+as soon as its pin falls. For ``sys_rst_n`` this is the host's own reset, but
+``sym_rst_n`` can fall while the host runs, so these three outputs may change
+at any moment of ``sys_clk`` while ``sym_rst_n`` is asserted. The host must
+not take them as synchronous then, and must count a word that was on the link
+in that cycle as lost. The reset is not delayed to a ``sys_clk`` edge,
+because the link must never accept a word while the ``sym_clk`` side behind
+it is in reset.
 
 ``cfg_in_ready`` stays low while either domain is in reset, and ``dec_valid``
 while ``sym_clk`` is in reset and until the first S1 is found. A reference

@@ -406,15 +406,23 @@ Requests that meet
    * - read answered within eight symbol clocks of a verdict
      - the response and that verdict's report can leave in either order
    * - request while either domain is in reset
-     - not accepted, ``cfg_in_ready`` is low
+     - not accepted, ``cfg_in_ready`` is low. After a reset it rises again
+       once the sym_clk side has seen the link come back up, about seven
+       sys_clk edges after the pin's rise
    * - reference RAM write right after a sym_clk reset
      - it waits for the builder, so ``cfg_in_ready`` can stay low for about
        420 clocks
    * - sys_clk reset during a request
-     - the sym_clk side completes a request it has already seen, with intact
-       data, since it copied the request when it took it, and drops one it
-       has not seen. No response is sent. A request taken after the reset
-       waits until that access has finished
+     - the sym_clk side completes a request that it took before it saw the
+       reset, with intact data, since it copied the request when it took it.
+       One it had not taken is dropped whole. No response is sent, and
+       ``cfg_in_ready`` stays low after the reset until that access has
+       finished
+   * - sys_clk reset with a rate report unsent
+     - the report is dropped, whether it was waiting, half sent or still
+       crossing. A verdict from then until the sym_clk side has seen the
+       link come back up makes no report and is not counted in
+       ``REPORTS_LOST``
    * - sym_clk reset during a request
      - the sys_clk side's request and any response are dropped, and the
        register file returns to its reset values

@@ -608,27 +608,49 @@ way, and its inputs also end in registers. Scan ports get 20 ns of the 50 ns
 shift period, and 40% of the functional period in func.
 
 ``sym_rst_n`` and ``sys_rst_n`` are asserted asynchronously and released by a
-two-flop ``eq_reset_sync`` in their own domain. The synchronizer's output
-rises after the second rising edge that follows the reset pin's rise, so
-registers first load new values at the third.
+two-flop ``eq_reset_sync`` in each clock whose flops they clear. The
+synchronizer's output rises after the second rising edge that follows the
+reset pin's rise, so registers first load new values at the third.
 
 * A sym_clk reset returns the whole sym_clk domain to its power-up state: the
   register file, block timing, trainer, snapshot valid bits, the link's
   sym_clk half. RAM contents stay, and the reference builder then refills the
-  reference RAM.
-* A sys_clk reset clears the link's sys_clk side while the datapath runs on.
-* Each half of the link's crossing is also reset by the other domain's reset,
-  synchronized into its own clock, so no stale request or acknowledge survives
-  a reset of either side.
+  reference RAM. It also clears the whole sys_clk half of the link, through a
+  synchronizer on sys_clk.
+* A sys_clk reset clears only the link's packet parser and sender. The
+  datapath and the register file run on, and no sym_clk flop takes
+  ``sys_rst_n``.
+* The link's toggles and their synchronizers on sys_clk take only the
+  sym_clk reset, so a sys_clk reset never takes back a toggle that the far
+  side may have seen.
 * ``cfg_in_ready`` is low while either domain is in reset. ``dec_valid`` is low
   while sym_clk is in reset and until S1 is found.
 
 The only crossing is in ``eq_link``. Requests (address, data, write flag) go to
 sym_clk as held words with a toggle handshake through ``eq_sync``, and read
 data comes back the same way. The rate report has its own held register. The
-held words have no reset, so a request that the far side has already seen
-completes with intact data, and one it has not seen is dropped whole. Each
-crossing is bounded by ``set_max_delay 12.5`` with the hold check removed.
+parser's live level also crosses to sym_clk through ``eq_sync``, and that copy
+is echoed back to sys_clk. Each crossing is bounded by ``set_max_delay 12.5``
+with the hold check removed.
+
+The sym_clk half decides in its own clock what a sys_clk reset does to a
+request. While the live level it sees is low, it takes no request, and it
+acknowledges a request that it has not yet taken without making it, so that
+request is dropped whole. A request taken earlier completes with intact data,
+because the register file copied the held words when it took them. The
+parser's held words load whenever no request is open, so the request toggle
+alone decides whether a last word taken at the moment of the reset makes a
+request, and a flip always comes with its own words. After the reset the
+parser takes no request until the one left open has been acknowledged.
+
+Rate reports cross the other way, so the sys_clk side drops them. The
+sym_clk half makes no report while it sees the link down, and on sys_clk the
+report acknowledge follows the report toggle until the parser's live level
+rises again. The live level rises only after its echo has been low at two
+sys_clk edges, by which time every report toggle flipped before the sym_clk
+half saw the reset has crossed. The parser and the sender wait for the echo
+to be high again. The outcomes for the host are listed in the interface
+document (section Requests that meet).
 
 ``func`` has ``scan_en`` and ``test_mode`` at 0. ``shift`` has both at 1 and
 20 MHz on both clock ports. Every flop is a mux-scan flop on one of eight
