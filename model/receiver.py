@@ -100,8 +100,8 @@ for _i in range(128):
 HISTORY_MASK = (1 << 128) - 1
 
 # tag fields
-LOCKED, POS, SEGMENT, INDEX, PERIOD, OFFSET, BLOCK_START, LOCK_START = range(8)
-UNLOCKED_TAG = (False, 0, 0, -1, 0, 0, False, False)
+LOCKED, POS, SEGMENT, INDEX, PERIOD, OFFSET, BLOCK_START, LOCK_START, RESYNC = range(9)
+UNLOCKED_TAG = (False, 0, 0, -1, 0, 0, False, False, False)
 
 
 RateReport = namedtuple("RateReport", "cycle seen fade next_mode block_number ep")
@@ -293,6 +293,7 @@ class Receiver:
         # precoding hold
         self.hold = False
         self.reload = None
+        self.reload_start = None
 
         self.slot_valid = 0
         self.slot_held = 0
@@ -388,7 +389,9 @@ class Receiver:
         self.cursor_tag = self.block_timing(cycle, sample0, sample1)
 
         self.background(cycle)
-        return self.equalize(cycle, cursor)
+        word = self.equalize(cycle, cursor)
+        self.reload_tap(cycle)
+        return word
 
     def block_timing(self, cycle, sample0, sample1):
         self.history0 = ((self.history0 << 1) | (sample0 >= 0)) & HISTORY_MASK
@@ -398,6 +401,7 @@ class Receiver:
         match = max(metric0, metric1) >= self.regs[CORR_THRESH]
 
         lock_start = False
+        resync = False
         if not self.locked:
             if not match:
                 return UNLOCKED_TAG
@@ -420,6 +424,7 @@ class Receiver:
             if self.window:
                 if match:
                     self.log.append((cycle, "window match", pos))
+                    resync = pos != S1_POSITION
                     pos = S1_POSITION
                     self.window = False
                     self.miss = 0
@@ -436,7 +441,7 @@ class Receiver:
 
         segment, period, index = lf.locate(self.pos, self.unit - 160)
         offset = self.pos % self.unit
-        return (True, self.pos, segment, index, period, offset, self.pos == 0, lock_start)
+        return (True, self.pos, segment, index, period, offset, self.pos == 0, lock_start, resync)
 
     # datapath for the cursor symbol
 
@@ -485,12 +490,14 @@ class Receiver:
             a = lf.S2_VALUES[tag[INDEX]] if segment == lf.S2_SEGMENT else 0
         self.feedback = [a] + feedback[:7]
 
-        # gain
+        # Gain. Only a position 143 that the counter reached through positions 16 to 143 takes the
+        # sum, so that it always holds 128 samples. A resync or a search hit only clears it.
         pos = tag[POS]
         if 16 <= pos <= S1_POSITION:
             self.gain_sum += abs(self.delay[2 + self.phase])
             if pos == S1_POSITION:
-                self.gain = self.gain_sum >> 7
+                if not (tag[LOCK_START] or tag[RESYNC]):
+                    self.gain = self.gain_sum >> 7
                 self.gain_sum = 0
 
         # capture
@@ -526,7 +533,7 @@ class Receiver:
             self.regs[MODE_SET] = mode_set & 0x7FFF
             self.log.append((cycle, "mode set", self.blk_mode))
 
-        if self.stream_end is not None:
+        if self.stream_end is not None and self.stream_source != "reload":
             raise RaceError("swap point during a coefficient stream at %d" % cycle)
         if self.rollback_values is not None:
             raise RaceError("swap point while a rollback waits for the narrow path at %d" % cycle)
@@ -654,7 +661,7 @@ class Receiver:
         self.log.append((cycle, "rollback", slot))
 
         # a hand-over or reload under way finishes first
-        if self.stream_source is None:
+        if self.stream_source is None and self.reload_start is None:
             self.start_rollback_stream(cycle)
 
     def start_rollback_stream(self, cycle):
@@ -697,19 +704,32 @@ class Receiver:
         self.log.append((cycle, "hold end", None))
 
     def start_reload(self, cycle):
-        ffe = self.ffe_taps
-        for i in range(ffe, self.ncoef):
-            self.shadow[i] = self.live[i]
-            self.acc[i] = self.live[i] << 12
-
         # An armed hand-over set now differs from its staging slot, so its swap must not mark the
         # staging slot as the live set, or a verdict would store taps other than the held ones.
         if self.armed and self.armed_source == "handover":
             self.armed_slot = None
         self.reload = "streaming"
+        self.reload_start = cycle
         self.stream_source = "reload"
         self.stream_end = cycle + DFE_TAPS
         self.log.append((cycle, "reload", None))
+
+    def reload_tap(self, cycle):
+        """Send b_i to its shadow and accumulator in cycle reload_start + i.
+
+        This runs after the swap point of the cycle, so a tap sent while a swap copies the
+        shadows in carries the value that the live tap takes at that edge, the shadow's.
+        """
+        if self.reload_start is None:
+            return
+        tap = cycle - self.reload_start
+        if tap < 1:
+            return
+        index = self.ffe_taps + tap - 1
+        self.shadow[index] = self.live[index]
+        self.acc[index] = self.live[index] << 12
+        if tap == DFE_TAPS:
+            self.reload_start = None
 
     # trainer
 
@@ -781,7 +801,8 @@ class Receiver:
             self.stream_end = None
             self.stream_source = None
 
-        if self.rollback_values is not None and self.stream_source is None:
+        # the reload's last tap still uses the narrow path in the cycle its stream ends
+        if self.rollback_values is not None and self.stream_source is None and self.reload_start is None:
             self.start_rollback_stream(cycle)
 
         if self.run_start_at == cycle:
@@ -809,7 +830,7 @@ class Receiver:
             else:
                 self.start_epoch(cycle + 1)
 
-        free = self.stream_source is None and not self.rollback_owns
+        free = self.stream_source is None and not self.rollback_owns and self.reload_start is None
         if free and self.hold and self.reload == "waiting":
             self.start_reload(cycle)
             free = False

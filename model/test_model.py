@@ -366,5 +366,97 @@ class HoldTest(unittest.TestCase):
         self.assertEqual(link.read(rx.STATUS) & rx.STATUS_HELD, 0)
 
 
+class ReloadAcrossSwapTest(unittest.TestCase):
+    """A hold armed k clocks before a swap point sends b_(k-1) in the swap cycle."""
+
+    LIVE = [10, 11, 12, 13, 14, 15, 16, 17]
+    ARMED = [50, -25, 12, -5, 6, -2, 0, 1]
+
+    def hold_before_swap(self, k):
+        link = Link(512, 0)
+        receiver = link.receiver
+        ffe = receiver.ffe_taps
+        swap = link.block + 9
+        link.run_through(swap - 20)
+        receiver.live[ffe:] = list(self.LIVE)
+        receiver.shadow = receiver.live[:ffe] + list(self.ARMED)
+        receiver.armed = True
+        receiver.armed_source = "handover"
+        receiver.armed_slot = 9
+
+        write = swap - k
+        link.run_through(write)
+        link.write(rx.PRECODE, rx.precode_word(1, 30))
+        link.run_through(write + 8)
+        self.assertEqual(link.read(rx.STATUS) & rx.STATUS_HELD, 0)
+        link.run_through(write + 9)
+        self.assertEqual(link.read(rx.STATUS) & rx.STATUS_HELD, rx.STATUS_HELD)
+        link.run_through(swap)
+        self.assertIn((swap, "swap", "handover"), receiver.log)
+        return link
+
+    def test_every_distance(self):
+        for k in range(1, 11):
+            with self.subTest(k=k):
+                link = self.hold_before_swap(k)
+                receiver = link.receiver
+                ffe = receiver.ffe_taps
+
+                # taps sent before the swap cycle keep the old live value, the rest the shadow's
+                held = self.LIVE[:max(0, k - 2)] + self.ARMED[max(0, k - 2):]
+                self.assertEqual(link.coefficients()[ffe:], held)
+                self.assertEqual(receiver.shadow[ffe:], held)
+                self.assertEqual([w >> 12 for w in receiver.acc[ffe:]], held)
+                self.assertFalse(receiver.staging_live)
+
+    def test_example(self):
+        # b_1 is sent in the swap cycle and reads 50 from then on
+        link = self.hold_before_swap(2)
+        ffe = link.receiver.ffe_taps
+        self.assertEqual(link.coefficients()[ffe:], self.ARMED)
+
+
+class GainTest(unittest.TestCase):
+    """GAIN takes the mean of exactly 128 S1 samples, never a partial sum."""
+
+    def run_blocks(self, slips, blocks, miss_limit=3):
+        payload_len = 512
+        receiver = rx.Receiver()
+        receiver.write(rx.PAYLOAD_LEN, payload_len, 0)
+        receiver.write(rx.TRAIN_EPOCHS, 0, 0)
+        receiver.write(rx.MISS_LIMIT, miss_limit, 0)
+        transmitter = lf.Transmitter(1, payload_len, lambda: (0, False, [0.0] * 8), slips=slips)
+        block = lf.block_length(payload_len)
+        gains = []
+        cycle = 0
+        for number in range(blocks):
+            # read in the middle of each transmitted block, clear of its S1
+            end = number * block + block // 2 + sum(slips.get(b, 0) for b in range(number))
+            while cycle <= end:
+                sample = int(transmitter.next_symbol() * 0.4)
+                receiver.step(cycle, 1, sample, sample)
+                cycle += 1
+            gains.append(receiver.read(rx.GAIN, cycle))
+        return receiver, gains
+
+    def test_late_and_early_slips(self):
+        # S1 samples are +/-102. A late slip of n leaves n guard samples in the counted S1, and
+        # an early one resyncs before the count ends, which keeps the last value.
+        slips = {1: 1, 2: 2, 3: 3, 4: 4, 5: -1, 6: -2, 8: -3, 10: -4}
+        receiver, gains = self.run_blocks(slips, 12)
+        self.assertEqual(gains, [0, 102, 101, 100, 99, 98, 98, 98, 102, 102, 102, 102])
+        self.assertEqual(receiver.read(rx.S1_MISSES, 0), 0)
+        matches = [value for _, kind, value in receiver.log if kind == "window match"]
+        self.assertEqual(matches[:9], [143, 144, 145, 146, 147, 142, 141, 143, 140])
+
+    def test_relock_keeps_value(self):
+        # A late slip of 8 misses the window. With MISS_LIMIT 1 the search finds the same S1 four
+        # pairs later, and GAIN keeps the counted sum of 8 guard and 120 S1 samples.
+        receiver, gains = self.run_blocks({2: 8}, 5, miss_limit=1)
+        self.assertEqual(gains, [0, 102, 102, 95, 102])
+        locks = [cycle for cycle, kind, _ in receiver.log if kind == "lock"]
+        self.assertEqual(len(locks), 2)
+
+
 if __name__ == "__main__":
     unittest.main()
