@@ -91,10 +91,14 @@ class Case:
         return t
 
     def write(self, t, address, data, effect=None):
+        """Write queued at line t. effect is the cycle in which the register file takes it, when
+        that is not t + WRITE_DELAY, or DROPPED for a write that a reset drops."""
         self.events.append((t, "W", address, data, effect))
 
-    def read(self, t, address):
-        self.events.append((t, "R", address, None, None))
+    def read(self, t, address, at=None, cut=False):
+        """Read queued at line t. at is the cycle in which the register file answers it, when that
+        is not t + READ_DELAY, and a read that a reset cuts has no value to compare."""
+        self.events.append((t, "R", address, None, (at, cut)))
         return t, address
 
     def timed_write(self, t, address, data):
@@ -122,6 +126,10 @@ class Case:
     def check(self, function):
         """function(result) raises CaseError when the case misses its aim."""
         self.checks.append(function)
+
+
+# effect of a write that a reset drops
+DROPPED = -1
 
 
 class CaseError(Exception):
@@ -193,10 +201,18 @@ def run(case, write_delay=WRITE_DELAY, read_delay=READ_DELAY, ffe_taps=rx.FFE_TA
     receiver.report_listener = host_report
     for t, kind, a, b, effect in sorted(case.events, key=lambda e: e[0]):
         if kind in ("W", "TW"):
+            if effect == DROPPED:
+                continue
             at = effect if effect is not None else t + write_delay
             actions.setdefault(at, []).append(("W", a, b))
         elif kind == "R":
-            reads.append([t, a, None, t + read_delay, None, False])
+            at, cut = effect
+            if cut:
+                reads.append([t, a, None, -1, 0, True])
+            elif at is not None:
+                reads.append([t, a, None, at, None, at])
+            else:
+                reads.append([t, a, None, t + read_delay, None, False])
         elif kind == "TR":
             reads.append([t, a, None, t - 1, None, True])
         elif kind == "SYMRST":
@@ -250,12 +266,16 @@ def run(case, write_delay=WRITE_DELAY, read_delay=READ_DELAY, ffe_taps=rx.FFE_TA
         for address, data in writes:
             receiver.write(address, data, t)
 
+        # A timed or cut read takes its value in one cycle, one answered at a given cycle is
+        # stable from there, and any other from the line it is queued in.
         for entry in reads:
             first, address = entry[0], entry[1]
-            if entry[5]:
+            if entry[5] is True:
                 if t == entry[3]:
                     entry[4] = receiver.read(address, t)
                 continue
+            if entry[5] is not False:
+                first = entry[5]
             if first <= t <= first + READ_STABLE:
                 value = receiver.read(address, t)
                 if entry[2] is None:
@@ -269,7 +289,7 @@ def run(case, write_delay=WRITE_DELAY, read_delay=READ_DELAY, ffe_taps=rx.FFE_TA
         if entry[4] is None:
             raise rx.RaceError("read of %04x at %d not made" % (entry[1], entry[0]))
         for reset_first, reset_end in resets:
-            if entry[0] - 8 <= reset_end and reset_first <= entry[0] + READ_STABLE and not entry[5]:
+            if entry[0] - 8 <= reset_end and reset_first <= entry[0] + READ_STABLE and entry[5] is False:
                 raise rx.RaceError("read of %04x at %d meets a sym_clk reset" % (entry[1], entry[0]))
 
     check_holdouts(receiver, holdouts)
@@ -472,12 +492,208 @@ def handover_cycle(case, block):
     return case.line(block, 26 * (160 + case.block_p(block)) + 151) + 1 + 1 + rx.EPOCH_CYCLES
 
 
+def hold_across_swap(case, block, k, later, first, read_block=None, carried=None, later_first=None):
+    """Hold armed k cycles before a block's swap point, so that the reload sends b_(k-1) in the
+    cycle in which an armed hand-over set is swapped in.
+
+    STATUS and COEF b_1 to b_8 are read from line first of the block (or of read_block) on, after
+    bit 13, and COEF again from line first (or later_first) of block later on, after the next
+    hand-over's swap, unless carried gives the keys of such reads. Returns the keys of both.
+    """
+    swap = swap_cycle(case, block)
+    case.timed_write(swap - k, rx.PRECODE, rx.precode_word(1, 100))
+    read_block = block if read_block is None else read_block
+    status = case.read(case.line(read_block, first - 300), rx.STATUS)
+    taps = [rx.COEF + rx.FFE_TAPS + i for i in range(8)]
+    held = [case.read(case.line(read_block, first + 300 * i), address) for i, address in enumerate(taps)]
+    later_first = first if later_first is None else later_first
+    if carried is None:
+        carried = [case.read(case.line(later, later_first + 300 * i), address)
+                   for i, address in enumerate(taps)]
+
+    def aim(result):
+        entries = [value for cycle, kind, value in result["receiver"].log
+                   if kind == "swap in reload" and cycle == swap]
+        if not entries:
+            raise CaseError("no swap during the reload at %d" % swap)
+        tap, live, shadow = entries[0]
+        if tap != k - 1:
+            raise CaseError("b_%d sent in the swap cycle at %d, not b_%d" % (tap, swap, k - 1))
+        if live[tap - 1] == shadow[tap - 1]:
+            raise CaseError("b_%d is %d in the live and the armed set at %d" % (tap, live[tap - 1], swap))
+        expect(result, status, rx.STATUS_HELD, rx.STATUS_HELD, "(taps held)")
+        for i, (now, then) in enumerate(zip(held, carried)):
+            expect(result, now, shadow[i] & 0xFFFF, text="(b_%d held)" % (i + 1))
+            expect(result, then, shadow[i] & 0xFFFF, text="(b_%d carried by the next hand-over)" % (i + 1))
+        expect_log(result, swap_cycle(case, later), "swap", "handover")
+
+    case.check(aim)
+    return held, carried
+
+
+def gain_reads(case, blocks, at=600):
+    """GAIN read in each block after its S1.
+
+    Every block whose S1 was found by a resync or a later search must show whether GAIN took the
+    sum that it dropped there, and a block after a slip must resync at 143 plus the slip.
+    """
+    reads = {block: case.read(case.line(block, at), rx.GAIN) for block in blocks}
+
+    def aim(result):
+        log = result["receiver"].log
+        for block, key in reads.items():
+            window = [(kind, value) for cycle, kind, value in log
+                      if case.line(block) <= cycle <= case.line(block, 200)]
+            slip = case.slips.get(block - 1, 0)
+            if slip and ("window match", rx.S1_POSITION + slip) not in window:
+                raise CaseError("block %d after a slip of %d: %s" % (block, slip, window))
+            if any(kind == "miss" for kind, _ in window):
+                raise CaseError("S1 window of block %d missed" % block)
+            # after a reset GAIN is 0, as a locking pair's own sum is unless it is -128
+            taken = any(kind == "gain" and cycle < case.line(block) for cycle, kind, _ in log)
+            for kind, value in window:
+                if kind == "gain kept" and value[0] == value[1] and taken:
+                    raise CaseError("GAIN in block %d reads %d taken or kept" % (block, value[0]))
+
+    case.check(aim)
+    return reads
+
+
+# The bench's clocks in ps. The edge that ends stream line t comes at (t + 25.5) sym_clk periods.
+# sys_clk rises 3.1 ns after a sym_clk falling edge, and a timed request stretches one high phase
+# so that an edge falls on its take, after which the edges keep that grid until the next one.
+SYM_PS = 12500
+SYS_PS = 20000
+SYS_FIRST_PS = 3100
+STREAM_START = 25.5
+TIMED_EDGES = 4
+
+
+def line_end(line):
+    return int((line + STREAM_START) * SYM_PS)
+
+
+def sym_fall(line):
+    """sym_clk falling edge at which the bench applies line line and dispatches earlier events."""
+    return line_end(line) - SYM_PS // 2
+
+
+def timed_take(line):
+    """sys_clk rising edge at which the bench hands over the last word of a timed request."""
+    return sym_fall(line - TIMED_EDGES + 1) + SYS_FIRST_PS
+
+
+def sys_grid(case, time):
+    """A sys_clk rising edge at or before time and its index from the first edge on."""
+    edge, index = SYS_FIRST_PS, 0
+    for line in sorted(e[0] for e in case.events if e[1] in ("TW", "TR")):
+        take = timed_take(line)
+        if take > time:
+            if sym_fall(line - TIMED_LEAD) < time:
+                raise CaseError("sys_clk edges at %d ps move with the timed request of line %d"
+                                % (time, line))
+            break
+        index += (take - edge) // SYS_PS
+        edge = take
+    index += (time - edge) // SYS_PS
+    return edge + (time - edge) // SYS_PS * SYS_PS, index
+
+
+def stalls(count):
+    """cfg_out_ready stalls of the bench at its first count sys_clk falling edges."""
+    lfsr = 0xACE1
+    left = 0
+    stalled = []
+    for _ in range(count):
+        lfsr = ((lfsr << 1) | ((lfsr >> 15) ^ (lfsr >> 13) ^ (lfsr >> 12) ^ (lfsr >> 10)) & 1) & 0xFFFF
+        if left:
+            left -= 1
+        elif lfsr & 7 == 0:
+            left = 1 + ((lfsr >> 3) & 3)
+        stalled.append(left != 0)
+    return stalled
+
+
+def reset_fall(case, line, side):
+    """Time at which the bench pulls the reset of an event of line line low."""
+    if side == "sym":
+        return sym_fall(line)
+    dispatch = sym_fall(line + 1)
+    edge, _ = sys_grid(case, dispatch)
+    fall = edge + SYS_PS // 2
+    return fall if fall > dispatch else fall + SYS_PS
+
+
+def half_answered(case, read, first):
+    """sys_clk reset against a read response with its first word taken and its second not.
+
+    The timed read of line read is answered while cfg_out_ready is held low from line read on.
+    The hold ends at a line from first on at which the next sys_clk falling edge comes within
+    half a sym_clk period, with no stall of the bench there, so that edge raises cfg_out_ready,
+    the next rising edge takes the first word, and the reset, dispatched a line later, comes at
+    the following falling edge.
+    """
+    for end in range(first, first + 200):
+        clear = sym_fall(end)
+        edge, index = sys_grid(case, clear)
+        fall = edge + SYS_PS // 2
+        if fall < clear:
+            fall += SYS_PS
+            index += 1
+        if fall - clear < SYM_PS // 2 and not stalls(index + 1)[index]:
+            break
+    else:
+        raise CaseError("no line near %d ends the hold of cfg_out_ready as the reset needs" % first)
+    case.timed_read(read, rx.ID)
+    case.holdout(read, end - read - 1)
+    case.sysrst(end, 5)
+
+    def aim(result):
+        if reset_fall(case, end, "sys") != fall + SYS_PS:
+            raise CaseError("reset of line %d not one sys_clk period after the first word" % end)
+
+    case.check(aim)
+
+
+def after_access(case, timed, line, side):
+    """Aim that a reset of line line falls after the register file made the access of the timed
+    request of line timed, and before sys_clk can see its acknowledge or response."""
+
+    def aim(result):
+        fall = reset_fall(case, line, side)
+        first_sample = timed_take(timed) + 3 * SYS_PS
+        if not line_end(timed) < fall < first_sample:
+            raise CaseError("%s reset at %d ps, the access of line %d ends at %d ps and sys_clk first "
+                            "samples it at %d ps" % (side, fall, timed, line_end(timed), first_sample))
+
+    case.check(aim)
+
+
+def waits_then_reset(case, waiting, presented, reset, access):
+    """Aim that a reset of line reset meets the request of line waiting taken and waiting for its
+    access in cycle access, with the request of line presented queued behind it."""
+
+    def aim(result):
+        if not waiting + TAKE_LAST < reset < access - 20:
+            raise CaseError("reset at %d, request of line %d taken by %d and made at %d"
+                            % (reset, waiting, waiting + TAKE_LAST, access))
+        if not waiting < presented < reset - TAKE_LAST:
+            raise CaseError("request of line %d not presented at the reset of line %d" % (presented, reset))
+
+    case.check(aim)
+
+
 @case
 def workload():
-    current = Case("workload", "reference format P=7904 for three blocks, forced mode 6, always locked",
+    current = Case("workload", "reference format P=7904 for three blocks, forced mode 6, always locked, "
+                   "DFE taps held from seven cycles before block 2's swap point",
                    payload_len=7904, noise=1.0, seed=11, blocks=3.0)
     current.length += 200
     current.write(10, rx.CONTROL, 0x0067)
+
+    # DFE taps held from seven cycles before block 2's swap point, b_6 sent in the swap cycle
+    current.length += 3000
+    hold_across_swap(current, 2, 7, 3, 600)
     return current
 
 
@@ -485,13 +701,19 @@ def workload():
 def dfe_isi():
     current = Case("dfe_isi", "strong post-cursor ISI without precoding, mode 1 then forced 8-PAM mode 5, "
                    "then a weak line (gain 0.07) with a strong third post-cursor whose loud periods take "
-                   "the stage-5 value beyond +/-32768 with and without the tap-3 term",
-                   response=STRONG_POST, gain=0.3, noise=1.0, seed=12, blocks=9.0)
+                   "the stage-5 value beyond +/-32768 with and without the tap-3 term, DFE taps held "
+                   "from three cycles before block 3's swap point", response=STRONG_POST, gain=0.3,
+                   noise=1.0, seed=12, blocks=9.0)
     current.length += 400
     at_start(current, (rx.TRAIN_EPOCHS, 1), (rx.HYSTERESIS, 1))
     current.write(current.line(2, 9000), rx.CONTROL, 0x0057)
     current.read(current.line(4, 9000), rx.COEF + rx.FFE_TAPS)
     current.read(current.line(4, 9300), rx.ERROR_POWER)
+
+    # DFE taps held from three cycles before block 3's swap point (b_2 sent in the swap cycle) to
+    # a PRECODE write in block 5, ahead of block 5's run
+    hold_across_swap(current, 3, 3, 5, 3000)
+    current.write(current.line(5, 6000), rx.PRECODE, 0)
 
     # From block 5 the trainer follows a weak line with MU_FFE=0, and rollback is off, since it
     # would restore the strong line's set. By block 8 the FFE taps add up to about 24, so a
@@ -616,8 +838,9 @@ def precode():
 @case
 def fade():
     current = Case("fade", "good blocks, snapshots, fade with rollback over an armed hand-over to "
-                   "the next lower mode's slot, repeated fades, FADE_THRESH=9000", noise=1.5, seed=14,
-                   blocks=6.96)
+                   "the next lower mode's slot, repeated fades, FADE_THRESH=9000, S1 one, three and "
+                   "four symbols late and then early, GAIN read in every block", noise=1.5, seed=14,
+                   blocks=6.96, slips={0: 1, 1: 3, 2: 4, 3: -1, 4: -3, 5: -4})
     at_start(current, (rx.TRAIN_EPOCHS, 1), (rx.HYSTERESIS, 1), (rx.FADE_THRESH, 9000))
 
     # the host names the next block, so each block runs in the mode its predecessor asked for
@@ -634,6 +857,7 @@ def fade():
     current.disturbances.append((first, last, 1.0, 20.0))
     current.read(current.line(5, 12000), rx.ROLLBACKS)
     current.read(current.line(6, 12000), rx.COEF + 3)
+    gain_reads(current, range(7))
     return current
 
 
@@ -683,7 +907,8 @@ def rollback():
 @case
 def s1_threshold():
     current = Case("s1_threshold", "S1 metrics 2 below and exactly at CORR_THRESH=66 in blocks 0 and 1, "
-                   "then clean S1", noise=1.0, seed=18, blocks=3.96)
+                   "then clean S1, DFE taps held from nine cycles before block 4's swap point",
+                   noise=1.0, seed=18, blocks=6.2)
     at_start(current, (rx.TRAIN_EPOCHS, 1), (rx.CORR_THRESH, 66))
 
     # block 0: phase 1 wrong on 32 S1 symbols (metric 64), phase 0 on 40 (metric 48)
@@ -701,14 +926,68 @@ def s1_threshold():
             current.inversions.append((current.line(1, 16 + i), 0))
     current.read(current.line(1, 2000), rx.STATUS)
     current.read(current.line(2, 2000), rx.S1_MISSES)
+
+    # b_8 is sent in the swap cycle
+    hold_across_swap(current, 4, 9, 6, 1000, later_first=600)
     return current
 
 
 @case
 def sym_reset():
-    current = Case("sym_reset", "sym_clk reset in mid-payload, PAYLOAD_LEN written and read after it, relock",
+    current = Case("sym_reset", "sym_clk reset in mid-payload, PAYLOAD_LEN written and read after it, "
+                   "relock, resets against a read and a write presented, waiting for the builder "
+                   "and made",
                    noise=1.5, seed=15, blocks=4.96)
     at_start(current, (rx.TRAIN_EPOCHS, 1))
+
+    # A write made and one cycle later the reset, which clears it again
+    first = current.line(1, 2000)
+    current.timed_write(first, rx.FREEZE_HI, 0x0340)
+    current.symrst(first + 1, 20)
+    after_access(current, first, first + 1, "sym")
+
+    # a read made and cut
+    current.timed_read(first + 500, rx.CONTROL)
+    current.symrst(first + 501, 20)
+    after_access(current, first + 500, first + 501, "sym")
+    made_write = current.read(first + 1300, rx.FREEZE_HI)
+
+    # This read also moves the bench's junk words off the words presented at the resets below.
+    current.read(first + 1340, rx.ID)
+
+    # A reference RAM write queued during a reset waits for the builder, with a read of the same
+    # word presented behind it. The next reset drops the write, and the read is sent again and
+    # waits for the builder in turn, with a write presented behind it, until a third reset cuts
+    # it. That write is sent again and lands.
+    scratch = 300
+    resets = (first + 1600, first + 1850, first + 2100)
+    current.symrst(resets[0], 20)
+    current.write(resets[0] + 1, rx.REFERENCE_WINDOW + 2 * scratch, 0x9669, effect=DROPPED)
+    current.busy(resets[0] + 1, resets[1] - resets[0] - 20)
+    current.read(resets[0] + 2, rx.REFERENCE_WINDOW + 2 * scratch, cut=True)
+    current.symrst(resets[1], 20)
+    current.write(resets[1] + 150, rx.FREEZE_HI, 0x0560, effect=resets[2] + 100)
+    current.symrst(resets[2], 20)
+    current.write(resets[2] + 200, rx.PAYLOAD_LEN, SHORT_P)
+    presented_write = current.read(resets[2] + 400, rx.FREEZE_HI)
+    dropped_write = current.read(resets[2] + 700, rx.REFERENCE_WINDOW + 2 * scratch)
+    current.keys["cut_reads"] = 2
+
+    def phases(result):
+        resume = [line + 22 for line in resets]
+        built = [line + rx.REFERENCE_WORDS for line in resume]
+        if not resume[0] + TAKE_LAST < resets[1] < built[0] - 20:
+            raise CaseError("second reset not within the write's wait for the builder")
+        if not resume[1] + 2 * TAKE_LAST < resets[2] < built[1] - 20:
+            raise CaseError("third reset not within the read's wait for the builder")
+        if not resume[1] + 2 * TAKE_LAST < resets[1] + 150 < resets[2] - TAKE_LAST:
+            raise CaseError("write not presented at the third reset")
+        expect(result, made_write, 0, text="(register reset after the write)")
+        expect(result, presented_write, 0x0560, text="(write presented at the reset)")
+        default = lf.S2_BYTES[4 * scratch] | lf.S2_BYTES[4 * scratch + 1] << 8
+        expect(result, dropped_write, default, text="(reference word rebuilt)")
+
+    current.check(phases)
     current.write(current.line(2, 5000), rx.REFERENCE_WINDOW + 2 * 50, 0x1234)
     current.read(current.line(2, 5300), rx.REFERENCE_WINDOW + 2 * 50)
     reset = current.line(2, 9000)
@@ -730,7 +1009,7 @@ def sym_reset():
     # RAM contents kept, reference rebuilt
     current.read(reset + 500, rx.REFERENCE_WINDOW + 2 * 50)
     current.read(reset + 800, rx.CAPTURE_WINDOW + 100)
-    current.read(reset + 1100, rx.SNAPSHOT_WINDOW + 2 * 16 * STAGING_SLOTS[0])
+    current.read(reset + 1100, rx.SNAPSHOT_WINDOW + 2 * 16 * STAGING_SLOTS[1])
     current.read(reset + 1400, rx.STATUS)
 
     # status and counters back at their reset values until the relock
@@ -764,9 +1043,39 @@ def sym_reset():
 
 @case
 def sys_reset():
-    current = Case("sys_reset", "sys_clk reset during a write in mid-traffic, registers read back",
-                   noise=1.5, seed=16, blocks=2.96)
+    current = Case("sys_reset", "sys_clk reset during a write in mid-traffic, registers read back, "
+                   "resets against a read and a write presented, waiting for the reference RAM, "
+                   "made and, for a read, half answered", noise=1.5, seed=16, blocks=2.96)
     at_start(current, (rx.TRAIN_EPOCHS, 1))
+    word = 200
+    original = (lf.S2_BYTES[4 * word + 1] << 8) | lf.S2_BYTES[4 * word]
+
+    # A reference RAM read made during block 0's run waits for the run and its hand-over. The
+    # reset meets it there, with a write presented behind it. The read is cut, and the write is
+    # sent again after the reset and lands once the read is done.
+    run = current.line(0, 26 * (160 + SHORT_P) + 151) + 2
+    handover = handover_cycle(current, 0)
+    current.read(run + 300, rx.REFERENCE_WINDOW + 2 * word, cut=True)
+    current.busy(run + 300, 250)
+    current.write(run + 310, rx.FREEZE_HI, 0x1230, effect=handover + 60)
+    current.sysrst(run + 600, 5)
+    waits_then_reset(current, run + 300, run + 310, run + 600, handover)
+    presented_write = current.read(handover + 400, rx.FREEZE_HI)
+
+    # A write made and one cycle later the reset, before sys_clk sees the acknowledge
+    made = current.line(1, 3000)
+    current.timed_write(made, rx.FREEZE_HI, 0x0340)
+    current.sysrst(made, 5)
+    after_access(current, made, made, "sys")
+    made_write = current.read(made + 300, rx.FREEZE_HI)
+
+    # a read made, then one whose response is half sent, both cut
+    current.timed_read(current.line(1, 4000), rx.CONTROL)
+    current.sysrst(current.line(1, 4000), 5)
+    after_access(current, current.line(1, 4000), current.line(1, 4000), "sys")
+    half_answered(current, current.line(1, 5000), current.line(1, 5100))
+    current.read(current.line(1, 5600), rx.ID)
+
     base = current.line(1, 9000)
     current.write(base, rx.CORR_THRESH, 0x0050)
     # same value as held, so the outcome does not depend on how far the write got
@@ -791,11 +1100,26 @@ def sys_reset():
     current.busy(reset_line, chunk + 143 - reset_line)
     freeze = current.read(reset_line + 400, rx.FREEZE_HI)
     current.read(reset_line + 700, address)
-    current.keys["cut_reads"] = 1
+
+    # A reference RAM write made during block 1's run waits for it. The reset meets it there,
+    # and it lands with its own data. The read presented behind it is sent again and returns it.
+    run = current.line(1, 26 * (160 + SHORT_P) + 151) + 2
+    handover = handover_cycle(current, 1)
+    current.write(run + 300, rx.REFERENCE_WINDOW + 2 * word, original ^ 0x5A5A, effect=handover + 40)
+    current.busy(run + 300, 250)
+    seen_write = current.read(run + 310, rx.REFERENCE_WINDOW + 2 * word, at=handover + 100)
+    current.sysrst(run + 600, 5)
+    waits_then_reset(current, run + 300, run + 310, run + 600, handover)
+    current.keys["cut_reads"] = 4
 
     def aim(result):
         capture_lines(result, read_line + TAKE_FIRST, reset_line + 2 * reset_cycles + 20, 0)
         expect(result, freeze, 0x5A50, text="(write after the sys_clk reset)")
+        expect(result, presented_write, 0x1230, text="(write presented at the reset)")
+        expect(result, made_write, 0x0340, text="(write made before the reset)")
+        expect(result, seen_write, original ^ 0x5A5A, text="(write waiting at the reset)")
+        for block in (0, 1):
+            expect_log(result, handover_cycle(current, block), "handover", STAGING_SLOTS[1 - block])
 
     current.check(aim)
     return current
@@ -805,7 +1129,8 @@ def sys_reset():
 def slip():
     current = Case("slip", "S1 two symbols early then two late, two blanked S1 with MISS_LIMIT=2, relock, "
                    "rx_valid low for one pair in the payload and for several at the swap point and "
-                   "in the S1 window", noise=1.5, seed=17, blocks=5.96, slips={0: -2, 1: 2},
+                   "in the S1 window, GAIN read in every block", noise=1.5, seed=17, blocks=5.96,
+                   slips={0: -2, 1: 2},
                    blank_s1=(3, 4))
     at_start(current, (rx.TRAIN_EPOCHS, 1), (rx.MISS_LIMIT, 2))
 
@@ -818,8 +1143,15 @@ def slip():
     current.read(current.line(4, 9300), rx.STATUS)
     current.read(current.line(5, 9000), rx.STATUS)
 
+    # GAIN after the first lock, after each slip and after the relock, which keeps block 4's value
+    gains = gain_reads(current, (0, 1, 2, 5))
+    current.read(current.line(3, 600), rx.GAIN)
+    current.read(current.line(4, 600), rx.GAIN)
+
     def aim(result):
         expect(result, misses, 0, text="(no S1 window missed)")
+        if result["reads"][gains[5]] == 0:
+            raise CaseError("GAIN reads 0 after the relock")
         expect(result, locked, 1, 1, "(still locked)")
         matches = [cycle for cycle, kind, _ in result["receiver"].log if kind == "window match"
                    and current.line(2) < cycle < current.line(2, 200)]
@@ -833,14 +1165,17 @@ def slip():
 @case
 def backpressure():
     current = Case("backpressure", "cfg_out_ready low over two verdicts (REPORTS_LOST), "
-                   "PAYLOAD_LEN=600 written mid-block", noise=1.5, seed=18, blocks=3.95,
-                   lengths={3: 600})
+                   "PAYLOAD_LEN=600 written mid-block, DFE taps held from two cycles before "
+                   "a swap point", noise=1.5, seed=18, blocks=4.25, lengths={3: 600})
     at_start(current, (rx.TRAIN_EPOCHS, 1))
     first = current.line(1, 15000)
     current.holdout(first, 22000)
     current.write(current.line(2, 9000), rx.PAYLOAD_LEN, 600)
     current.read(current.line(3, 9000), rx.REPORTS_LOST)
     current.read(current.line(3, 9300), rx.PAYLOAD_LEN)
+
+    # b_1 is sent in the swap cycle of block 2. The held taps are read once cfg_out_ready is up.
+    hold_across_swap(current, 2, 2, 4, 1500, read_block=3)
     return current
 
 
@@ -848,7 +1183,8 @@ def backpressure():
 def abandon():
     current = Case("abandon", "TRAIN_EPOCHS=8 does not fit P=512, each run keeps one epoch and hands "
                    "over in the next block before its verdict, staging slots in turn, mode forced "
-                   "to 1, step sizes and freezes", noise=1.5, seed=19, blocks=4.96)
+                   "to 1, step sizes and freezes, DFE taps held from six cycles before block 4's "
+                   "swap point", noise=1.5, seed=19, blocks=6.2)
     at_start(current, (rx.MU_FFE, 4), (rx.MU_DFE, 5), (rx.FREEZE_LO, 0x8000), (rx.FREEZE_HI, 0x0080),
              (rx.CONTROL, 0x0017))
     current.read(current.line(3, 9000), rx.ABANDONED)
@@ -877,6 +1213,9 @@ def abandon():
         expect_same_set(result, live, stored, "slot 1 after the verdict of block 3")
 
     current.check(aim)
+
+    # b_5 is sent in the swap cycle, and block 4's run hands the held taps over for block 6
+    hold_across_swap(current, 4, 6, 6, 7200, later_first=600)
     return current
 
 
@@ -886,7 +1225,8 @@ def registers():
                    "two blocks after its report, precoding hold started and ended by writes, "
                    "MODE_SET taken one cycle before, in and one cycle after the swap point, a hold "
                    "started during a hand-over, a reference write that waits for a run, reads "
-                   "answered next to verdicts", noise=1.5, seed=20, blocks=10.96)
+                   "answered next to verdicts, DFE taps held from four and five cycles before swap "
+                   "points", noise=1.5, seed=20, blocks=10.96)
     current.host = False
     thresholds = [(rx.MODE_THRESH + m, rx.RESET_VALUES[rx.MODE_THRESH + m]) for m in range(8)]
     at_start(current, (rx.TRAIN_EPOCHS, 1), *thresholds)
@@ -961,7 +1301,7 @@ def registers():
     current.read(current.line(3, 12000), rx.STATUS)
 
     # The bench's cycle, seen from outside: BLOCK_NUMBER steps at the edge that ends a swap point.
-    before_step = current.timed_read(swap_cycle(current, 3), rx.BLOCK_NUMBER)
+    before_step = current.timed_read(swap_cycle(current, 2), rx.BLOCK_NUMBER)
     after_step = current.timed_read(swap_cycle(current, 4) + 1, rx.BLOCK_NUMBER)
 
     # MODE_SET for block b + 1 taken a cycle before, in and a cycle after the swap point of block
@@ -988,6 +1328,10 @@ def registers():
     taps = [rx.FFE_TAPS + i for i in range(8)]
     held_taps = [current.read(current.line(5, 4000 + 300 * i), rx.COEF + k) for i, k in enumerate(taps)]
     swapped_taps = [current.read(current.line(6, 3600 + 300 * i), rx.COEF + k) for i, k in enumerate(taps)]
+
+    # DFE taps held from four cycles before block 3's swap point (b_3 sent in the swap cycle) to
+    # the PRECODE write in block 4 that ends the hold. Block 3's run hands them over for block 5.
+    hold_across_swap(current, 3, 4, 5, 2000, carried=held_taps)
     slots_before = current.read(current.line(6, 1000), rx.SLOT_VALID)
     slots_after = current.read(current.line(7, 1000), rx.SLOT_VALID)
     current.write(current.line(6, 7000), rx.PRECODE, 0)
@@ -1001,6 +1345,9 @@ def registers():
     current.busy(waits_from, handover_cycle(current, 5) - 2 - waits_from)
     current.read(current.line(6, 1300), rx.REFERENCE_WINDOW + 2 * word + 1)
 
+    # DFE taps held from five cycles before block 8's swap point, b_4 sent in the swap cycle
+    hold_across_swap(current, 8, 5, 10, 6000)
+
     # reads answered 12 cycles before, around and 12 cycles after a verdict
     for block, offset in ((6, -12), (7, -1), (8, 0), (9, 1), (10, 12)):
         current.timed_read(verdict_line(current, block) + offset, rx.ID)
@@ -1008,7 +1355,7 @@ def registers():
     def aim(result):
         reads = result["reads"]
         log = result["receiver"].log
-        expect(result, before_step, 2, text="(BLOCK_NUMBER in the swap point cycle)")
+        expect(result, before_step, 1, text="(BLOCK_NUMBER in the swap point cycle)")
         expect(result, after_step, 4, text="(BLOCK_NUMBER a cycle after the swap point)")
         mode = 5
         for block, offset, first, second, standing, during, following in edges:
@@ -1016,7 +1363,7 @@ def registers():
             expect(result, during, (mode if offset < 0 else first) << 4, 0x0070, "(block's mode)")
             expect(result, following, second << 4, 0x0070, "(next block's mode)")
             mode = second
-        expect_log(result, handover, "handover", 8)
+        expect_log(result, handover, "handover", 9)
         expect(result, reload_waits, 0x0080, 0x2180, "(hand-over streaming, reload waiting)")
         expect(result, reload_done, 0x2000, 0x2000, "(taps held after the hand-over)")
         for tap, (was, now) in enumerate(zip(held_taps, swapped_taps)):

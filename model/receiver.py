@@ -496,8 +496,11 @@ class Receiver:
         if 16 <= pos <= S1_POSITION:
             self.gain_sum += abs(self.delay[2 + self.phase])
             if pos == S1_POSITION:
-                if not (tag[LOCK_START] or tag[RESYNC]):
+                if tag[LOCK_START] or tag[RESYNC]:
+                    self.log.append((cycle, "gain kept", (self.gain, self.gain_sum >> 7)))
+                else:
                     self.gain = self.gain_sum >> 7
+                    self.log.append((cycle, "gain", self.gain))
                 self.gain_sum = 0
 
         # capture
@@ -540,6 +543,10 @@ class Receiver:
 
         # a rollback owns the shadows until its own set is swapped
         if self.armed and (not self.rollback_owns or self.armed_source == "rollback"):
+            if self.reload_start is not None:
+                ffe = self.ffe_taps
+                self.log.append((cycle, "swap in reload", (cycle - self.reload_start, self.live[ffe:],
+                                                           self.shadow[ffe:])))
             self.live = list(self.shadow)
             self.untrained = False
             if self.armed_source == "rollback":
