@@ -702,7 +702,7 @@ def dfe_isi():
     current = Case("dfe_isi", "strong post-cursor ISI without precoding, mode 1 then forced 8-PAM mode 5, "
                    "then a weak line (gain 0.07) with a strong third post-cursor whose loud periods take "
                    "the stage-5 value beyond +/-32768 with and without the tap-3 term, DFE taps held "
-                   "from three cycles before block 3's swap point", response=STRONG_POST, gain=0.3,
+                   "from three and eight cycles before swap points", response=STRONG_POST, gain=0.3,
                    noise=1.0, seed=12, blocks=9.0)
     current.length += 400
     at_start(current, (rx.TRAIN_EPOCHS, 1), (rx.HYSTERESIS, 1))
@@ -714,6 +714,10 @@ def dfe_isi():
     # a PRECODE write in block 5, ahead of block 5's run
     hold_across_swap(current, 3, 3, 5, 3000)
     current.write(current.line(5, 6000), rx.PRECODE, 0)
+
+    # and from eight cycles before block 8's swap point (b_7) on, on the weak line
+    current.length += 22000
+    hold_across_swap(current, 8, 8, 10, 3000, later_first=600)
 
     # From block 5 the trainer follows a weak line with MU_FFE=0, and rollback is off, since it
     # would restore the strong line's set. By block 8 the FFE taps add up to about 24, so a
