@@ -103,9 +103,10 @@ module eq_link (
 
   // ---------------------------------------------------------------- sys_clk half
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IN_HEADER,
     IN_DATA,
+    IN_ISSUE,
     IN_WAIT,
     IN_RESPONSE
   } in_state_t;
@@ -122,6 +123,8 @@ module eq_link (
   out_state_t out_state;
   logic       link_up;
   logic       request_open;
+  logic       open_settled;
+  logic       load_free;
   logic       header_load;
   logic       data_load;
   logic       in_take;
@@ -131,9 +134,10 @@ module eq_link (
 
   assign link_up = live && live_echo;
   assign request_open = req_toggle != ack_toggle_sys;
-  assign header_load = cfg_in_valid && !request_open && in_state == IN_HEADER;
-  assign data_load = cfg_in_valid && !request_open && in_state == IN_DATA;
-  assign cfg_in_ready = link_up && !request_open && (in_state == IN_HEADER || in_state == IN_DATA);
+  assign load_free = !request_open || open_settled;
+  assign header_load = cfg_in_valid && load_free && in_state == IN_HEADER;
+  assign data_load = cfg_in_valid && load_free && in_state == IN_DATA;
+  assign cfg_in_ready = link_up && load_free && (in_state == IN_HEADER || in_state == IN_DATA);
   assign in_take = cfg_in_valid && cfg_in_ready;
   assign out_take = cfg_out_valid && cfg_out_ready;
   assign response_wait = in_state == IN_RESPONSE;
@@ -167,6 +171,18 @@ module eq_link (
     end
   end
 
+  // request open across a reset
+  // A request still open after a sys_clk reset was either taken by the sym_clk half, which copied
+  // its words, or is dropped there once that half sees live low. From then on the held words may
+  // take the next packet, whose toggle flip waits in IN_ISSUE for the old acknowledge.
+  always_ff @(posedge sys_clk or negedge channel_rst_n) begin
+    if (!channel_rst_n) begin
+      open_settled <= 1'b0;
+    end else begin
+      open_settled <= request_open && (open_settled || !live_echo);
+    end
+  end
+
   // packet parser
   // The state and the request toggle take sym_rst_n alone. sys_rst_n clears live at once and the
   // state at the next edge, so the held words' enables never move between edges, and at an edge
@@ -182,13 +198,23 @@ module eq_link (
         IN_HEADER: begin
           if (in_take && cfg_in_data[15:14] == 2'b01) begin
             in_state <= IN_DATA;
+          end else if (in_take && cfg_in_data[15:14] == 2'b10 && request_open) begin
+            in_state <= IN_ISSUE;
           end else if (in_take && cfg_in_data[15:14] == 2'b10) begin
             in_state <= IN_WAIT;
             req_toggle <= !req_toggle;
           end
         end
         IN_DATA: begin
-          if (in_take) begin
+          if (in_take && request_open) begin
+            in_state <= IN_ISSUE;
+          end else if (in_take) begin
+            in_state <= IN_WAIT;
+            req_toggle <= !req_toggle;
+          end
+        end
+        IN_ISSUE: begin
+          if (!request_open) begin
             in_state <= IN_WAIT;
             req_toggle <= !req_toggle;
           end
