@@ -415,20 +415,15 @@ Requests that meet
    * - sys_clk reset during a request
      - the sym_clk side completes a request that it took before it saw the
        reset, with intact data, since it copied the request when it took it.
-       One it had not taken is dropped whole. No response is sent, and
-       ``cfg_in_ready`` stays low after the reset until that access has
-       finished
-   * - sys_clk reset with a rate report unsent
-     - the report is dropped, whether it was waiting, half sent or still
-       crossing. A verdict from then until the sym_clk side has seen the
-       link come back up makes no report and is not counted in
-       ``REPORTS_LOST``
+       One it had not taken is dropped whole. No response is sent. A
+       request taken after the reset waits until that access has finished
    * - sym_clk reset during a request
      - the sys_clk side's request and any response are dropped, and the
        register file returns to its reset values
    * - sys_clk reset while a rate report is held or half sent
-     - the report is dropped. A verdict while the link is in reset makes no
-       report and counts none in ``REPORTS_LOST``
+     - the report is dropped, also one still crossing. A verdict while the
+       link is in reset, until the sym_clk side has seen it come back up,
+       makes no report and counts none in ``REPORTS_LOST``
    * - either reset between the two words of a write
      - the sys_clk side is reset with it, so the half-taken packet is dropped
        and the first word taken after the reset starts a new packet

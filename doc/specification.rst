@@ -638,10 +638,13 @@ request. While the live level it sees is low, it takes no request, and it
 acknowledges a request that it has not yet taken without making it, so that
 request is dropped whole. A request taken earlier completes with intact data,
 because the register file copied the held words when it took them. The
-parser's held words load whenever no request is open, so the request toggle
-alone decides whether a last word taken at the moment of the reset makes a
-request, and a flip always comes with its own words. After the reset the
-parser takes no request until the one left open has been acknowledged.
+parser's held words load whenever a word is presented and no request is open,
+taken or not, so the request toggle alone decides whether a last word taken at
+the moment of the reset makes a request, and a flip always comes with its own
+words. A request left open by the reset has been copied or dropped by the time
+the echo of the live level has been low, so from then on the held words may
+take the next packet, whose toggle flip waits until the old request has been
+acknowledged.
 
 Rate reports cross the other way, so the sys_clk side drops them. The
 sym_clk half makes no report while it sees the link down, and on sys_clk the
