@@ -32,7 +32,7 @@ ORFS := $(FLOW_ENV) $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$
 .PHONY: all ci cases model-test bench bench-open function cell-list synth floorplan place cts route \
         finish extract eco views views-abstract views-sdc views-design views-commit signoff signoff-run signoff-record check-cells check-cells-routed check-cells-fails check-floorplan \
         check-floorplan-fails early clock-report targets targets-fails scan-shift scan-shift-fails reset-sim reset-sim-rtl reset-sim-fails \
-        counter-test counter-test-fails report-placed picture clock-picture output-report area-record clean
+        counter-test counter-test-fails link-reset-test link-reset-test-fails report-placed picture clock-picture output-report area-record clean
 
 all: place
 
@@ -301,11 +301,18 @@ counter-test:
 
 # the counter test must fail on a copy whose S1 miss counter does not hold at 0xFFFF
 counter-test-fails:
-	@mkdir -p build/unit
-	@if python3 flow/unit_sim.py --work build/unit/damaged --patch tests/cases/faults/s1_saturate_rtl.patch > build/unit/damaged.log 2>&1; then \
-	  cat build/unit/damaged.log; echo "counter-test-fails: the damaged copy passed"; exit 1; fi
-	@grep -m 1 "^S1_MISSES .*FAIL" build/unit/damaged.log || { cat build/unit/damaged.log; echo "counter-test-fails: the damaged copy failed for another reason"; exit 1; }
-	@echo "counter-test-fails: the damaged copy failed as expected"
+	python3 flow/unit_sim.py --work build/unit/damaged --patch tests/cases/faults/s1_saturate_rtl.patch \
+	  --expect "^S1_MISSES .*FAIL"
+
+# directed RTL test of the link's resets against requests, with synchronizers that may take one
+# edge more, at five sys_clk periods (Verilator)
+link-reset-test:
+	python3 flow/unit_sim.py --test link_reset --work build/unit/link_reset
+
+# the link test must fail on a copy that makes a request it should have dropped at a sys_clk reset
+link-reset-test-fails:
+	python3 flow/unit_sim.py --test link_reset --work build/unit/link_reset_damaged \
+	  --patch tests/cases/faults/link_drop_rtl.patch --expect "ERROR request taken as"
 
 # reports
 

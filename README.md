@@ -126,10 +126,23 @@ The test command, which CI runs from a clean clone through `.ci/run`:
 It runs the model's own tests, the sign-off checks `lock`, `design`, `bench`,
 `coverage` and `mutants`, the four-state reset simulation of the RTL, a
 directed test that the control's event counters saturate and hold at 0xFFFF
-(`make counter-test`, `tests/unit`), and, side by side, synthesis on the
+(`make counter-test`, `tests/unit`), a directed test of the packet link's
+resets (`make link-reset-test`, below), and, side by side, synthesis on the
 restricted cell list, floorplan and placement, the cell-list check on every
 netlist, `signoff run --early` on the placed database and the floorplan target
-check.
+check. Each directed test is also run on a copy of the RTL with a planted bug
+(`make counter-test-fails`, `make link-reset-test-fails`), where it must fail.
+
+A zero-delay simulation of the whole design cannot show how a reset meets the
+link's synchronizers, so the link test simulates `eq_link` alone in Verilator,
+with models of `eq_sync` and `eq_reset_sync` whose first stage may take one
+clock edge more, as a metastable flop can. Resets of `sys_clk`, `sym_clk` and
+both are swept across every moment of a request, 6000 trials at each of five
+`sys_clk` periods from 4.4 to 47.3 ns, with fixed seeds. Every request must
+complete with its own data or be dropped whole, reads must return the right
+data, the first request after each reset must be served and rate reports must
+arrive whole or not at all. The planted bug is a `sym_clk` half that never
+drops a request it has not taken, which then makes a stale request.
 
 The whole sign-off, which takes hours and runs outside CI:
 
