@@ -195,6 +195,12 @@ patch = "tests/cases/faults/s1_saturate_rtl.patch"
 command = "make counter-test FLOW_VARIANT=$flow"
 says = "COUNTER TEST FAIL"
 
+[[fault]]
+name = "link-reset-test-rtl"
+patch = "tests/cases/faults/link_drop_rtl.patch"
+command = "make link-reset-test FLOW_VARIANT=$flow"
+says = "request taken as"
+
 # The targets check reads the bench figures from the whole run's report, which is not there
 # while that run judges its faults, since a run empties its folder first. These two read the
 # passing figures in tests/cases/faults instead and judge the layout and clock reports alone, so the
