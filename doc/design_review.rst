@@ -5,7 +5,9 @@ The plan was reviewed before design work by reviewers who had not written it
 and who had only the requirements and the plan. Each finding below came with a
 case that fails on the plan as first written. The plan was changed as the fix
 column says, and no requirement was eased. The last column names the bench run
-(``+case=NAME``) or flow run that covers the finding.
+(``+case=NAME``) or flow run that covers the finding. The later change that
+resets each half of the link's crossing in its own clock was reviewed the same
+way, and its findings are rows 23 to 27.
 
 .. list-table::
    :header-rows: 1
@@ -65,12 +67,13 @@ column says, and no requirement was eased. The last column names the bench run
        format lengths were unknown at power-up, and after a sys_clk reset a
        stale acknowledge could complete the first new request.
      - serious
-     - sym_rst_n resets the whole sym_clk domain, RAM contents aside. Each half
-       of the crossing is also reset by the other domain's reset through
-       ``eq_reset_sync``.
+     - sym_rst_n resets the whole sym_clk domain, RAM contents aside, and the
+       link's sys_clk half. The sym_clk half learns of a sys_clk reset from
+       the parser's live level through ``eq_sync`` and decides in its own
+       clock whether a request is made or dropped.
      - Bench runs ``sym_reset`` and ``sys_reset`` (each reset alone in
        mid-traffic, an access in the first cycle after release); the
-       four-state reset simulation.
+       four-state reset simulation; ``make link-reset-test``.
    * - 6
      - An asynchronous reset cleared the held crossing data while the other
        side was taking it, and a write was applied with half its bits.
@@ -216,3 +219,45 @@ was made explicit.
      - Already handled: link accesses to the reference RAM wait until the
        builder has finished, and no run starts before then.
      - Bench run ``sym_reset`` (word 400 written during the build).
+   * - 23
+     - The host is not told of a ``sym_rst_n`` assertion. A host between the
+       two words of a write, with its data word on ``cfg_in``, sees ready
+       rise after the reset and its data word is taken as a new header, so a
+       later read header becomes that write's data.
+     - serious
+     - The integration notes require the chip's reset controller to tell the
+       host of ``sym_rst_n`` in step with ``sys_clk``, and give the host's
+       recovery (drop the packet, start with a header, write the
+       configuration again). The link itself cannot tell it.
+     - None in the bench, which is told of every reset. Stated in the
+       integration notes, section Resets.
+   * - 24
+     - ``sym_rst_n`` drops ``cfg_out_valid`` between a response's two words
+       and changes ``cfg_in_ready`` and ``cfg_out_data`` between edges, which
+       the interface's packet rule did not allow.
+     - minor
+     - The interface's packet rule names the exception.
+     - Bench run ``sym_reset``.
+   * - 25
+     - A verdict within about 50 ns after the host took the last word of the
+       previous report is dropped and counted in ``REPORTS_LOST``, while the
+       interface spoke only of a report still unsent.
+     - minor
+     - The interface says a report counts as unsent until the take has
+       crossed back, up to four sym_clk cycles.
+     - ``make link-reset-test`` (reports with backpressure).
+   * - 26
+     - A runt pulse on ``sym_rst_n`` can set the ``sym_clk`` synchronizer and
+       not the ``sys_clk`` one, or the reverse, so one half of the link is
+       reset alone and the last write or report is made again.
+     - minor
+     - The integration notes require each reset pin to stay low for at least
+       one ``sym_clk`` period.
+     - None (outside the stated use).
+   * - 27
+     - The time for ``cfg_in_ready`` to rise after a reset was given as about
+       seven ``sys_clk`` edges, where 6 to 9 were measured and short pulses
+       take longest.
+     - minor
+     - The interface gives a bound of 12 ``sys_clk`` edges.
+     - ``make link-reset-test`` (first word after each reset).

@@ -358,7 +358,10 @@ Resets
 
 Both resets are active low, asserted asynchronously and released through a
 two-flop synchronizer (``eq_reset_sync``) in each clock whose flops they
-clear. The chip may therefore assert and release them at any time. A
+clear. The chip may therefore assert and release them at any time, but each
+pin must stay low for at least one ``sym_clk`` period (12.5 ns). A shorter
+pulse can set some of the synchronizers that the pin reaches and not others,
+and then one half of the link is reset without the other. A
 synchronizer's output rises after the second rising edge of its clock that
 follows the pin's rise, so the registers first load new values at the third
 edge. Each reset pin is bounded by ``set_max_delay 12.5`` to its
@@ -396,11 +399,15 @@ that the ``sym_clk`` side may have seen.
 Either reset clears ``cfg_in_ready``, ``cfg_out_valid`` and ``cfg_out_data``
 as soon as its pin falls. For ``sys_rst_n`` this is the host's own reset, but
 ``sym_rst_n`` can fall while the host runs, so these three outputs may change
-at any moment of ``sys_clk`` while ``sym_rst_n`` is asserted. The host must
-not take them as synchronous then, and must count a word that was on the link
-in that cycle as lost. The reset is not delayed to a ``sys_clk`` edge,
-because the link must never accept a word while the ``sym_clk`` side behind
-it is in reset.
+at any moment of ``sys_clk`` while ``sym_rst_n`` is asserted. The reset is
+not delayed to a ``sys_clk`` edge, because the link must never accept a word
+while the ``sym_clk`` side behind it is in reset. The host therefore needs to
+be told of a ``sym_rst_n`` assertion in step with ``sys_clk``, by the chip's
+reset controller that drives the pin. It must then count a word that was on
+the link in that cycle as lost, drop a packet in progress in either direction,
+start again with a header, and write its configuration again, because the
+register file is back at its reset values. Without that notice a host that
+was between the two words of a write sends its data word as a new header.
 
 ``cfg_in_ready`` stays low while either domain is in reset, and ``dec_valid``
 while ``sym_clk`` is in reset and until the first S1 is found. A reference

@@ -142,7 +142,9 @@ Packet link
 -----------
 
 Both directions move 16-bit words on a sys_clk rising edge with valid and ready
-high. A valid word stays stable until it is taken. Address bits are 13:0.
+high. A valid word stays stable until it is taken, except that ``sym_rst_n``
+clears ``cfg_in_ready``, ``cfg_out_valid`` and ``cfg_out_data`` as soon as it
+falls (integration notes, section Resets). Address bits are 13:0.
 
 .. list-table:: ``cfg_in`` packets
    :header-rows: 1
@@ -187,7 +189,8 @@ answered closer to a verdict can go either side of its report, and the host
 tells the packets apart by bits 15:14 of their first word. A rate report is
 made at every verdict and held in its own register until sent. A verdict that
 finds the previous report still unsent drops the new one and counts it in
-``REPORTS_LOST``.
+``REPORTS_LOST``. A report counts as unsent until the take of its last word has
+crossed back to sym_clk, up to four sym_clk cycles after that take.
 
 Registers
 ---------
@@ -407,8 +410,8 @@ Requests that meet
      - the response and that verdict's report can leave in either order
    * - request while either domain is in reset
      - not accepted, ``cfg_in_ready`` is low. After a reset it rises again
-       once the sym_clk side has seen the link come back up, about seven
-       sys_clk edges after the pin's rise
+       once the sym_clk side has seen the link come back up, within 12
+       sys_clk edges of the pin's rise
    * - reference RAM write right after a sym_clk reset
      - it waits for the builder, so ``cfg_in_ready`` can stay low for about
        420 clocks
