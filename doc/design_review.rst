@@ -245,7 +245,7 @@ was made explicit.
      - minor
      - The interface says a report counts as unsent until the take has
        crossed back, up to four sym_clk cycles.
-     - ``make link-reset-test`` (reports with backpressure).
+     - None in a committed test; stated in the interface.
    * - 26
      - A runt pulse on ``sym_rst_n`` can set the ``sym_clk`` synchronizer and
        not the ``sys_clk`` one, or the reverse, so one half of the link is
@@ -260,4 +260,5 @@ was made explicit.
        take longest.
      - minor
      - The interface gives a bound of 12 ``sys_clk`` edges.
-     - ``make link-reset-test`` (first word after each reset).
+     - None in a committed test; the review's link-level simulation
+       measured 6.0 to 8.9 sys_clk periods.
