@@ -614,14 +614,50 @@ def stalls(count):
     return stalled
 
 
+def sym_rise_after(time):
+    """First sym_clk rising edge after time."""
+    return line_end((time - line_end(0)) // SYM_PS + 1)
+
+
+def sys_fall_after(case, time):
+    edge, _ = sys_grid(case, time)
+    fall = edge + SYS_PS // 2
+    return fall if fall > time else fall + SYS_PS
+
+
 def reset_fall(case, line, side):
     """Time at which the bench pulls the reset of an event of line line low."""
     if side == "sym":
         return sym_fall(line)
-    dispatch = sym_fall(line + 1)
-    edge, _ = sys_grid(case, dispatch)
-    fall = edge + SYS_PS // 2
-    return fall if fall > dispatch else fall + SYS_PS
+    return sys_fall_after(case, sym_fall(line + 1))
+
+
+def plain_write_take(case, line):
+    """Edge at which the bench hands over the data word of a write of line line to an idle link.
+
+    The write is popped at the first sys_clk falling edge after its dispatch, and its address and
+    data words go at the next two rising edges. Only the workload bench sends words without junk
+    words and gaps.
+    """
+    if case.name != "workload":
+        raise CaseError("the bench puts junk words and gaps into %s, so no plain word has a known edge"
+                        % case.name)
+    return sys_fall_after(case, sym_fall(line + 1)) + SYS_PS // 2 + SYS_PS
+
+
+def reset_outcome(take, fall):
+    """Cycle in which the register file makes a write whose data word sys_clk took at take, or
+    DROPPED when the sys_clk reset that falls at fall gets there first.
+
+    The request toggle and the live level each cross through two sym_clk flops, so the sym_clk side
+    sees either at the second rising edge after it changes and would take the request one edge
+    after that. While it sees the link down it takes no request and acknowledges one not yet
+    taken without making it.
+    """
+    request_seen = sym_rise_after(take) + SYM_PS
+    if sym_rise_after(fall) + SYM_PS <= request_seen:
+        return DROPPED
+    return (request_seen + 2 * SYM_PS - line_end(0)) // SYM_PS
 
 
 def half_answered(case, read, first):
@@ -683,10 +719,63 @@ def waits_then_reset(case, waiting, presented, reset, access):
     case.check(aim)
 
 
+def drop_untaken(case, verdict, address, data):
+    """Write dropped whole by a sys_clk reset that falls after sys_clk took its data word and before
+    the sym_clk side takes it, before the verdict of line verdict.
+
+    Both the toggle and the live level cross through two sym_clk flops, so the reset has to fall
+    before the first sym_clk edge after the data word. The bench pulls sys_rst_n low only at a
+    sys_clk falling edge, and only a word taken 1.85 ns after a sym_clk edge leaves that falling
+    edge inside, 0.65 ns ahead of the next one. A timed word goes 3.15 ns ahead of a sym_clk edge,
+    so this write is a plain one, placed by the bench's own edges.
+
+    A timed write of FADE_THRESH with its present value is queued while the reset is on, so its
+    address word is the first word after the reset and its data word waits for its edge past the
+    verdict. A design that made the old request late, with the held words it then finds, would
+    write the old data to FADE_THRESH, and the verdict would fade.
+    """
+    for line in range(verdict - 150, verdict - 100):
+        take = plain_write_take(case, line)
+        fall = take + SYS_PS // 2
+        if fall < sym_rise_after(take):
+            break
+    else:
+        raise CaseError("no write near line %d has its data word just after a sym_clk edge" % verdict)
+    reset = next((r for r in range(line, line + 8) if reset_fall(case, r, "sys") == fall), None)
+    if reset is None:
+        raise CaseError("no reset line falls at %d ps" % fall)
+    length = 16
+    case.write(line, address, data, effect=reset_outcome(take, fall))
+    case.sysrst(reset, length)
+    timed = line + TIMED_LEAD + 21
+    case.timed_write(timed, rx.FADE_THRESH, rx.RESET_VALUES[rx.FADE_THRESH])
+    kept = case.read(timed + 300, address)
+
+    def aim(result):
+        if reset_outcome(take, fall) != DROPPED:
+            raise CaseError("write of line %d taken at %d ps is not dropped by the reset at %d ps"
+                            % (line, take, fall))
+        queued = sym_fall(timed - TIMED_LEAD + 1)
+        rise = fall + length * SYS_PS
+        if not fall < queued < rise:
+            raise CaseError("timed write of line %d queued at %d ps, outside the reset" % (timed, queued))
+        if not rise + 40 * SYM_PS < line_end(verdict) < timed_take(timed):
+            raise CaseError("verdict of line %d not between the reset and the timed write" % verdict)
+        entries = [value for cycle, kind, value in result["receiver"].log
+                   if kind == "verdict" and cycle == verdict - VERDICT_DELAY]
+        if not entries or entries[0][2] or entries[0][0] <= data:
+            raise CaseError("verdict of line %d would not fade with FADE_THRESH at %d: %s"
+                            % (verdict, data, entries))
+        expect(result, kept, rx.RESET_VALUES[address], text="(write dropped by the reset)")
+
+    case.check(aim)
+
+
 @case
 def workload():
     current = Case("workload", "reference format P=7904 for three blocks, forced mode 6, always locked, "
-                   "DFE taps held from seven cycles before block 2's swap point",
+                   "DFE taps held from seven cycles before block 2's swap point, a write dropped by a "
+                   "sys_clk reset before the sym_clk side takes it",
                    payload_len=7904, noise=1.0, seed=11, blocks=3.0)
     current.length += 200
     current.write(10, rx.CONTROL, 0x0067)
@@ -694,6 +783,9 @@ def workload():
     # DFE taps held from seven cycles before block 2's swap point, b_6 sent in the swap cycle
     current.length += 3000
     hold_across_swap(current, 2, 7, 3, 600)
+
+    # a write dropped by a sys_clk reset before the sym_clk side takes it, FREEZE_HI bit 4 freezes nothing
+    drop_untaken(current, verdict_line(current, 1), rx.FREEZE_HI, 0x0010)
     return current
 
 

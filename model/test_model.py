@@ -2,6 +2,7 @@
 
 import unittest
 
+from . import cases
 from . import lineformat as lf
 from . import receiver as rx
 
@@ -456,6 +457,23 @@ class GainTest(unittest.TestCase):
         self.assertEqual(gains, [0, 102, 102, 95, 102])
         locks = [cycle for cycle, kind, _ in receiver.log if kind == "lock"]
         self.assertEqual(len(locks), 2)
+
+
+class SysResetTest(unittest.TestCase):
+    """A sys_clk reset against a write whose data word was just taken."""
+
+    def test_dropped_before_first_edge(self):
+        # word 1.85 ns after a sym_clk edge, reset at the next sys_clk falling edge
+        take = cases.line_end(100) + 1850
+        self.assertEqual(cases.reset_outcome(take, take + 10000), cases.DROPPED)
+
+    def test_timed_word_made(self):
+        # A timed word goes 3.15 ns ahead of a sym_clk edge, and the falling edge after it comes
+        # 6.85 ns past that edge, so the register file still makes the write in its own line.
+        take = cases.timed_take(103)
+        self.assertEqual(take, cases.line_end(100) - 3150)
+        self.assertEqual(cases.reset_outcome(take, take + 10000), 103)
+        self.assertEqual(cases.reset_outcome(take, take + 3000), cases.DROPPED)
 
 
 if __name__ == "__main__":
