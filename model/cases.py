@@ -632,6 +632,12 @@ def reset_fall(case, line, side):
     return sys_fall_after(case, sym_fall(line + 1))
 
 
+def release_edges(case, line, length, count=8):
+    """sys_clk rising edges 1 to count after the rise of the sys_clk reset of line line."""
+    rise = reset_fall(case, line, "sys") + length * SYS_PS
+    return [None] + [rise + SYS_PS // 2 + k * SYS_PS for k in range(count)]
+
+
 def plain_write_take(case, line):
     """Edge at which the bench hands over the data word of a write of line line to an idle link.
 
@@ -715,6 +721,37 @@ def waits_then_reset(case, waiting, presented, reset, access):
                             % (reset, waiting, waiting + TAKE_LAST, access))
         if not waiting < presented < reset - TAKE_LAST:
             raise CaseError("request of line %d not presented at the reset of line %d" % (presented, reset))
+
+    case.check(aim)
+
+
+def ready_after_release(case, timed, reset, length):
+    """cfg_in_ready held low from the data word of the timed request of line timed, over the
+    sys_clk reset of line reset that follows it, to the sixth sys_clk edge after the pin's rise.
+
+    The parser's flops first load at the third edge after the rise and live at the fourth. Its echo
+    then passes two sym_clk and two sys_clk flops, so the seventh edge is the first that can take a
+    word. A reset synchronizer that lets go one edge early has cfg_in_ready high at the sixth when
+    the second sym_clk edge after the third sys_clk edge comes before the fourth.
+    """
+    edges = release_edges(case, reset, length)
+    end = (edges[6] - line_end(0)) // SYM_PS + 1
+    start = timed - TIMED_LEAD - 1
+    case.busy(start, end - start)
+
+    def aim(result):
+        if not line_end(timed) < reset_fall(case, reset, "sys") < timed_take(timed) + 3 * SYS_PS:
+            raise CaseError("reset of line %d does not meet the request of line %d before its "
+                            "acknowledge" % (reset, timed))
+        if not edges[6] < line_end(end) <= edges[7]:
+            raise CaseError("busy window to line %d does not end between the sixth and seventh edge "
+                            "after the reset of line %d" % (end, reset))
+        if sym_rise_after(edges[3]) + SYM_PS >= edges[4]:
+            raise CaseError("an early release of the reset of line %d would not show by the sixth edge"
+                            % reset)
+        for t, kind, _, _, _ in result["events"]:
+            if kind in ("W", "R") and start - TAKE_LAST <= t <= timed:
+                raise CaseError("request of line %d may take the busy window meant for line %d" % (t, timed))
 
     case.check(aim)
 
@@ -1141,7 +1178,8 @@ def sym_reset():
 def sys_reset():
     current = Case("sys_reset", "sys_clk reset during a write in mid-traffic, registers read back, "
                    "resets against a read and a write presented, waiting for the reference RAM, "
-                   "made and, for a read, half answered", noise=1.5, seed=16, blocks=2.96)
+                   "made and, for a read, half answered, cfg_in_ready low to the sixth sys_clk edge "
+                   "after a release", noise=1.5, seed=16, blocks=2.96)
     at_start(current, (rx.TRAIN_EPOCHS, 1))
     word = 200
     original = (lf.S2_BYTES[4 * word + 1] << 8) | lf.S2_BYTES[4 * word]
@@ -1163,6 +1201,7 @@ def sys_reset():
     current.timed_write(made, rx.FREEZE_HI, 0x0340)
     current.sysrst(made, 5)
     after_access(current, made, made, "sys")
+    ready_after_release(current, made, made, 5)
     made_write = current.read(made + 300, rx.FREEZE_HI)
 
     # a read made, then one whose response is half sent, both cut
