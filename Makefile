@@ -32,7 +32,7 @@ ORFS := $(FLOW_ENV) $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$
 .PHONY: all ci cases model-test bench bench-open function cell-list synth floorplan place cts route \
         finish extract eco views views-abstract views-sdc views-design views-commit signoff signoff-run signoff-record check-cells check-cells-routed check-cells-fails check-floorplan \
         check-floorplan-fails early clock-report targets targets-fails scan-shift scan-shift-fails reset-sim reset-sim-rtl reset-sim-fails \
-        counter-test counter-test-fails link-reset-test link-reset-test-fails report-placed picture clock-picture output-report area-record clean
+        counter-test counter-test-fails link-reset-test link-reset-test-fails check-sram-derate check-sram-derate-fails report-placed picture clock-picture output-report area-record clean
 
 all: place
 
@@ -226,6 +226,20 @@ check-cells-routed: cell-list
 
 check-cells-fails:
 	$(MAKE) -f flow/cell_list.mk cell-list-test
+
+# The sign-off's sdc check takes an early -cell_check factor under 1 as easing a check, but the
+# SRAMs' hold times are negative, so 0.90 makes them harder. This check reads the views' tables.
+check-sram-derate:
+	python3 flow/check_sram_derate.py flow/constraints/bluetail_eq.sdc
+
+# it must fail on a copy whose early check derate is 1.10, which eases every SRAM hold check
+check-sram-derate-fails:
+	@mkdir -p build/derate
+	@sed 's/-early 0.90 -cell_check/-early 1.10 -cell_check/' flow/constraints/bluetail_eq.sdc > build/derate/eased.sdc
+	@if python3 flow/check_sram_derate.py build/derate/eased.sdc > build/derate/eased.log 2>&1; then \
+	  cat build/derate/eased.log; echo "check-sram-derate-fails: the eased copy passed"; exit 1; fi
+	@grep -m 1 "hold values less than 10% harder" build/derate/eased.log || { cat build/derate/eased.log; echo "check-sram-derate-fails: the eased copy failed for another reason"; exit 1; }
+	@echo "check-sram-derate-fails: the eased copy failed as expected"
 
 check-floorplan:
 	$(ORFS) run RUN_SCRIPT=$(HERE)/flow/check_floorplan.tcl

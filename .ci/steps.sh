@@ -16,6 +16,8 @@ function_checks() {
   step reset-sim-rtl make reset-sim-rtl
   step counter-test make counter-test
   step counter-test-fails make counter-test-fails
+  step check-sram-derate make check-sram-derate
+  step check-sram-derate-fails make check-sram-derate-fails
   step link-reset-test make link-reset-test
   step link-reset-test-fails make link-reset-test-fails
 }

@@ -23,6 +23,8 @@ step signoff-run make signoff-run SIGNOFF_CORES="${SIGNOFF_CORES:-8}"
 # own checks
 step check-cells-routed make check-cells-routed
 step check-cells-fails make check-cells-fails
+step check-sram-derate make check-sram-derate
+step check-sram-derate-fails make check-sram-derate-fails
 step scan-shift make scan-shift
 step scan-shift-fails make scan-shift-fails
 step reset-sim make reset-sim
