@@ -199,8 +199,9 @@ signoff:
 
 # the sign-off command compares its figures with runs/signoff.csv (record);
 # RELEASE=1 runs it with the release bars, under which nothing may be open;
-# after a change that moves the figures, make signoff-record writes the file anew
-SIGNOFF_RUN_FLAGS := $(if $(filter 1,$(RELEASE)),--release)
+# after a change that moves the figures, make signoff-record writes the file anew, and
+# make signoff RECORD=1 does so in the sign-off run of the whole flow
+SIGNOFF_RUN_FLAGS := $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)),--record)
 SIGNOFF_RUN := signoff run $(CONFIG) -D flow=$(FLOW_VARIANT) -D variant=$(FINAL_VARIANT) --out build/signoff/full -j $(SIGNOFF_CORES)
 
 signoff-run:
