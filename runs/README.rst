@@ -307,6 +307,16 @@ were locked after it, the list is ``tb/pending``.
      - 0
      - 0
      - -
+   * - ``clean-22`` (``mend-1``)
+     - 3f4d627 (ECO stage onward 51dda5f)
+     - sign-off; 29 checks pass, ``record`` failed on its stale pending row,
+       ``sdc`` open on a tool row
+     - +0.056
+     - 0.00
+     - +0.053
+     - 0
+     - 0
+     - 720,620
    * - ``trial-3``
      - 203f982
      - trial synthesis only (``flow/area_trials.sh``)
@@ -417,6 +427,9 @@ Records
   at ss; SIGNOFF FAIL on two trunk nets left open by their non-default
   rule, which 434586e removes; ``clean-20`` on that flow passes routing,
   LVS, DRC and parasitics before its ECO stage.
+* ``mend-1.rst``: the reload across a swap, ``GAIN`` after a slip and at
+  lock, the link's resets in their own clocks and the SRAMs' check derate,
+  laid out in ``clean-22`` (29 checks pass, ``sdc`` open on a tool row).
 * ``trial-2.rst``: the trial synthesis of the area document on the RTL
   with the stage-7 candidates completed ahead of the select; 66,164 cells at
   12 taps, the planned size until ``trial-3``.

@@ -9,67 +9,64 @@ captured S2 pilot, and a per-block SNR estimator that picks one of eight modes.
 It is one flat level, `bluetail_eq`, on sky130_fd_sc_hd with the fab's
 restricted cell list and six OpenRAM macros.
 
-![routed layout](runs/recovery-2.png)
+![routed layout](runs/mend-1.png)
 
-*Release 1.1, the routed design after the ECO stage (run `clean-15`; the
-release run `clean-16` and the rebuild `clean-17` gave the same layout, and
-`clean-17`'s drawing is equal byte for byte): the six SRAMs (grey) in their
-two rows, flops coloured by unit (FFE red, DFE orange, trainer blue,
-correlator green, SNR magenta, control cyan, link yellow) and other cells
-light grey. Release 1.0's picture is `runs/release-1.0.png`, and the
-routed `sym_clk` trunk of the release-1.2 candidate `clean-18` is
-`runs/trunk-2-clock.png`.*
+*Main's layout, the routed design after the ECO stage of run `clean-22`
+(`runs/mend-1.rst`): the six SRAMs (grey) in their two rows, flops coloured by
+unit (FFE red, DFE orange, trainer blue, correlator green, SNR magenta, control
+cyan, link yellow) and other cells light grey. Release 1.1's picture is
+`runs/recovery-2.png` and release 1.0's `runs/release-1.0.png`.*
 
 ## Status
 
 | release | commit | RTL | release run | record | sign-off |
 |---|---|---|---|---|---|
-| 1.2 (the clock trunk) | not released | c9e8b35 | none yet | `runs/trunk-1.rst`, `runs/trunk-2.rst` | candidate `clean-18` SIGNOFF FAIL on two trunk nets, fixed in 434586e |
+| 1.2 (the clock trunk) | not released | 3f4d627 | none yet | `runs/trunk-1.rst`, `runs/trunk-2.rst`, `runs/mend-1.rst` | main's layout `clean-22`: SIGNOFF FAIL on `record` alone (the stale pending row, removed since), `sdc` open on a tool row |
 | 1.1 (power and area recovery) | 4f63bf8 | c9e8b35 | `clean-16` | `runs/release-1.1.rst` | SIGNOFF PASS, 32 checks, without the release bars |
 | 1.0 | b833f4b | 203f982 | `clean-13` | `runs/release-1.0.rst` | SIGNOFF PASS, 32 checks, with the release bars |
 
 Releases are named by commit (`git checkout b833f4b` for release 1.0).
 
 **Release 1.2 is in progress on main and is not signed off.** Its flow builds
-the whole of `sym_clk`'s tree in its own scripts: a port buffer, a
-`clkinv_16` root and two branches and 16 `clkbuf_16` taps above the gates and
-parents, SRAM gates at the leaf level, small groups merged and a stage
-balance by sizing (`runs/trunk-1.rst`), and ABC maps with a fixed delay
-target, which takes 11,153 um2 off the synthesized netlist (`doc/area.rst`).
-Its first routed run, `clean-18` (`make signoff` from a clean clone of
-1ecc561, `runs/trunk-2.rst`), passed every flow step, but the non-default
-rule on the trunk's nets left two of them open at their pins, and the
-sign-off command failed `routing`, `lvs`, `parasitics` and `drc` on them, and
-`rebuilt` on the views, which are still release 1.1's. 434586e takes the
-rule off. Its run `clean-20`, from `clean-18`'s placement, passed `routing`,
-`lvs`, `drc` and `parasitics` on the routed design before the ECO stage,
-with one antenna net left to the ECO stage's diode rounds, and read 2.867 to
-3.620 ns and 0.753 ns of skew at ss there with the flow's SPEF, since the
-trunk's nets now carry their wire. After its ECO stage the clock report
-reads 2.846 to 3.622 ns, 0.776 ns of skew and the SRAM pins within 0.287 ns.
-Its sign-off run had not finished when this was written, so main's layout
-is not signed off. The open rows stand in `tb/pending` with `clean-18`'s figures (table
-below), together with `record`, since `runs/signoff.csv` is still release
-1.1's.
+the whole of `sym_clk`'s tree in its own scripts (a port buffer, a `clkinv_16`
+root and two branches, 16 `clkbuf_16` taps, SRAM gates at the leaf level and a
+stage balance by sizing, `runs/trunk-1.rst`), and ABC maps with a fixed delay
+target (`doc/area.rst`). Main also carries three RTL mends and the SRAMs'
+check derate (`runs/mend-1.rst`): the reload of the held DFE taps across a
+swap, `GAIN` after a timing slip and at lock, and resets across the link's
+crossing, which each half now takes in its own clock only.
 
-| release 1.2 target | release 1.0 (`clean-13`) | release 1.1 (`clean-16`) | release 1.2 candidate (`clean-18`) | target | |
+Main's layout is `clean-22`, `make signoff` from a clean clone of 3f4d627,
+whose ECO stage and later steps were run again in its build from 51dda5f
+after the stage's antenna repair got its margin. Every flow step and every
+project check passed, and the sign-off command gave 29 checks passing, with
+`record` failing only because the pending row for the old record was still
+listed (the run wrote `runs/signoff.csv` anew, and the row is removed), and
+`sdc` and `rebuilt` open. The views of that run are committed, and
+`signoff run --only rebuilt` then passes. `sdc` stays open on a row whose
+reason starts with 'tool:': its `derate` items read the early `-cell_check`
+factor of 0.90 on the SRAMs as easing their checks, but every SRAM hold value
+is negative (-0.056 ns), so OpenSTA's hold check gets 5.6 ps harder with 0.90
+and would get easier with 1.10. `make check-sram-derate` stands in for it. Five
+release-1.2 targets are open in `tb/pending` (table below).
+
+| release 1.2 target | release 1.0 (`clean-13`) | release 1.1 (`clean-16`) | main (`clean-22`) | target | |
 |---|---|---|---|---|---|
-| power at tt | 79.92 mW | 60.52 mW | 60.06 mW | at most 62.0 | met |
-| clock network power at tt | 12.74 mW | 7.02 mW | 6.63 mW | at most 8.0 | met |
-| cell area | 745,560 um2 | 730,118 um2 | 722,928 um2 | at most 720,000 | open |
-| clock-tree cells | 1,175 | 495 | 446 | at most 600 | met |
-| `sym_clk` insertion at ss | 3.558 to 4.444 ns | 3.210 to 3.903 ns | 2.566 to 3.197 ns with two trunk nets open; 2.846 to 3.622 ns in `clean-20` after its ECO stage | at most 3.0 | open |
-| `sym_clk` skew at ss | 0.886 ns | 0.693 ns | 0.631 ns; 0.776 ns in `clean-20` | at most 0.40 | open |
-| SRAM clock pins from the register mean, ss | 0.453 ns | 0.353 ns | 0.235 ns; 0.287 ns in `clean-20` | within 0.30 | met |
-| setup at ss, hold at ff | +0.041, +0.068 ns | +0.082, +0.080 ns | +0.0824, +0.0798 ns | no smaller than release 1.1 | open by 0.1 and 0.3 ps |
+| power at tt | 79.92 mW | 60.52 mW | 59.93 mW | at most 62.0 | met |
+| clock network power at tt | 12.74 mW | 7.02 mW | 6.61 mW | at most 8.0 | met |
+| cell area | 745,560 um2 | 730,118 um2 | 720,620 um2 | at most 720,000 | open |
+| clock-tree cells | 1,175 | 495 | 440 | at most 600 | met |
+| `sym_clk` insertion at ss | 3.558 to 4.444 ns | 3.210 to 3.903 ns | 2.876 to 3.485 ns | at most 3.0 | open |
+| `sym_clk` skew at ss | 0.886 ns | 0.693 ns | 0.608 ns | at most 0.40 | open |
+| SRAM clock pins from the register mean, ss | 0.453 ns | 0.353 ns | 0.251 ns | within 0.30 | met |
+| setup at ss, hold at ff | +0.041, +0.068 ns | +0.082, +0.080 ns | +0.056, +0.053 ns | no smaller than release 1.1 | open |
 
-In short, six stages lie between the west pin and a register, and the
-latest register's gate over two leaves and its leaf took 1.18 ns of its
-3.2 ns in `clean-18`. The skew is made below the trunk, where lightly loaded
-gates and leaves run near their intrinsic delay at any drive and the early
-taps cannot be slowed within the constraints' 0.5 ns transition limit. The
-area recovered at the tree step came back in global routing's repair. The
-attempts and causes are in `runs/trunk-1.rst` and `runs/trunk-2.rst`.
+Six stages lie between the west pin and a register, and the skew is made
+below the trunk, where lightly loaded gates and leaves run near their
+intrinsic delay at any drive. The area recovered at the tree step partly
+comes back in global routing's repair, and the ECO stage ends setup at
++0.057 ns on its own extraction. The attempts and causes are in
+`runs/trunk-1.rst`, `runs/trunk-2.rst` and `runs/mend-1.rst`.
 
 **Release 1.1** is released without its release bars, with four of its
 targets open, so it is not signed off under `--release`. The release run
@@ -212,4 +209,4 @@ time), and Python 3 with NumPy for the model.
 | `flow/` | cell list and its check, constraints, the ORFS configuration and its hooks |
 | `signoff/` | the sign-off configuration and the locked limits |
 | `runs/` | the run table and the records of runs that decided something |
-| `views/` | the hand-off LEF, Liberty (ss, tt, ff) and mode SDC files, generated by `make views` and copied by `make views-commit` (from `clean-15`, equal to release 1.1's `clean-16`; release 1.0's are at b833f4b) |
+| `views/` | the hand-off LEF, Liberty (ss, tt, ff) and mode SDC files, generated by `make views` and copied by `make views-commit` (from `clean-22`; release 1.1's are at 4f63bf8 and release 1.0's at b833f4b) |
