@@ -102,7 +102,7 @@ extract: finish
 
 eco:
 	test -s $(EXTRACT)/parasitics/ss_100C_1v60.spef -a -s $(EXTRACT)/parasitics/ff_n40C_1v95.spef
-	rm -f $(FINAL)/6_1_fill.odb
+	rm -f $(FINAL)/6_1_fill.odb $(FINAL)/6_eco_antenna_left.txt
 	for attempt in 1 2 3; do \
 	  $(ORFS) run FLOW_VARIANT=$(FINAL_VARIANT) RUN_SCRIPT=$(HERE)/flow/eco.tcl \
 	    RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE=$(HERE)/$(RESULTS) \
@@ -113,6 +113,8 @@ eco:
 	test -f $(FINAL)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=$(FINAL_VARIANT) do-6_report do-gds
 	cp $(FINAL)/6_1_fill.sdc $(FINAL)/6_final.sdc
+	if test -s $(FINAL)/6_eco_antenna_left.txt; then \
+	  echo "eco: antenna violations left on these pins, see 6_eco_antennas.log:"; cat $(FINAL)/6_eco_antenna_left.txt; exit 1; fi
 
 # hand-off views
 # Each corner's timing model is written in a session of its own, since with

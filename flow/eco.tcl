@@ -405,6 +405,7 @@ proc eco_misses { } {
     sta::max_${check}_check_slack
     incr misses [sta::max_${check}_violation_count]
   }
+  incr misses [llength $::eco_antenna_left]
   return $misses
 }
 
@@ -439,4 +440,11 @@ check_placement -verbose
 
 log_cmd write_db $::env(RESULTS_DIR)/6_1_fill.odb
 log_cmd write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+
+# Antenna pins left, for make eco
+if { [llength $::eco_antenna_left] > 0 } {
+  set stream [open $::env(RESULTS_DIR)/6_eco_antenna_left.txt w]
+  puts $stream [join $::eco_antenna_left "\n"]
+  close $stream
+}
 puts "ECO took [expr { [clock seconds] - $eco_start }] seconds"

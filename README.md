@@ -154,8 +154,10 @@ It rebuilds from the checkout through clock tree, routing, fill and GDS
 (`make finish`), extracts the routed design with the sign-off command
 (`make extract`), repairs it on that extraction in the post-route ECO stage
 (`make eco`: repair, legalization, reroute of the changed nets and at most
-three antenna rounds, then an extraction in the session and, if a setup,
-hold, slew or capacitance miss is left, a second round on it), writes the hand-off views to `build/views` (`make views`: GDS,
+four antenna rounds, in which a pin that still violates after its diodes gets
+a buffer, then an extraction in the session and, if a setup, hold, slew,
+capacitance or antenna miss is left, a second round on it; antenna pins left
+after that are listed and fail the step once its database is written), writes the hand-off views to `build/views` (`make views`: GDS,
 LEF, Liberty at ss, tt and ff, the SDC of each sign-off mode, the netlist with
 and without supply pins, SPEF at ss, tt and ff),
 runs `signoff run signoff/bluetail_eq.toml` in both modes at both corners,
