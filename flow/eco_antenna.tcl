@@ -26,13 +26,16 @@ proc antenna_violations { report } {
 # on a single small gate can stay over the limit however many diodes it gets.
 # A pin that still violates after a diode round therefore gets a buf_8 beside
 # it: the long piece then ends on the buffer's gate of 0.7425 um2, about six
-# times a small input's, and the pin's own net is a short one.
+# times a small input's, and the pin's own net is a short one. The edit is
+# done like an ECO round's, with the wires of the changed nets destroyed after
+# legalization, and routed before any other repair: with repair_antennas run
+# between the edit and the route, both buffered nets of a run came out open.
 proc buffer_antenna_pins { pins } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set masters_before [inst_masters $block]
   log_cmd global_route -start_incremental
-  set count 0
+  set changed {}
   foreach pin_name $pins {
     set slash [string last / $pin_name]
     set inst [$block findInst [string range $pin_name 0 [expr { $slash - 1 }]]]
@@ -44,18 +47,13 @@ proc buffer_antenna_pins { pins } {
       puts "ECO antenna buffer: $pin_name left to diodes"
       continue
     }
-    set net [$iterm getNet]
-    set net_name [$net getName]
+    set net_name [[$iterm getNet] getName]
     lassign [$inst getLocation] x y
     insert_buffer -load_pins [sta::find_pin $pin_name] -buffer_cell sky130_fd_sc_hd__buf_8 \
       -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
       -buffer_name eco_antenna_buffer -net_name eco_antenna_net
-    set wire [[$block findNet $net_name] getWire]
-    if { $wire ne "NULL" } {
-      odb::dbWire_destroy $wire
-    }
+    lappend changed $net_name
     puts "ECO antenna buffer: $pin_name on $net_name"
-    incr count
   }
 
   # Legalize the buffers only
@@ -71,8 +69,15 @@ proc buffer_antenna_pins { pins } {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+
+  foreach net_name $changed {
+    set wire [[$block findNet $net_name] getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
   log_cmd global_route -end_incremental
-  return $count
+  return [llength $changed]
 }
 
 # Antennas of the rerouted nets
@@ -82,15 +87,15 @@ proc buffer_antenna_pins { pins } {
 # still reaches the pins on met1. The repair has no ratio margin here, unlike
 # the global-route stage's 30%: on a routed design that margin takes in some
 # 80 nets near the limit for a few real violations, and their new routes gave
-# four to six new violations in every round. A pin whose diodes fall short on
-# its new route is buffered in the next round. Violations left after the last
-# round are listed in the report and in 6_eco_antenna_left.txt, and the stage
-# still writes its database, so that the sign-off run shows them with
-# everything else, and make eco then fails.
+# four to six new violations in every round. A round buffers the pins that
+# violate again after a diode round, or else gives diodes to every violation.
+# Violations left after the last round are listed in the report and in
+# 6_eco_antenna_left.txt, and the stage still writes its database, so that the
+# sign-off run shows them with everything else, and make eco then fails.
 set antenna_report $::env(REPORTS_DIR)/6_eco_antennas.log
 set antenna_rounds 0
 set antenna_limit 4
-set antenna_previous {}
+set diode_pins {}
 while { 1 } {
   set violations [antenna_violations $antenna_report]
   if { [llength $violations] == 0 } {
@@ -100,21 +105,23 @@ while { 1 } {
     utl::warn FLW 945 "ECO: [llength $violations] antenna pins violate after $antenna_limit repair rounds, see $antenna_report"
     break
   }
+  incr antenna_rounds
   set stuck {}
   foreach pin $violations {
-    if { $pin in $antenna_previous } {
+    if { $pin in $diode_pins } {
       lappend stuck $pin
     }
   }
   if { [llength $stuck] > 0 } {
-    puts "ECO antenna round [expr { $antenna_rounds + 1 }]: [buffer_antenna_pins $stuck] pins buffered"
+    puts "ECO antenna round $antenna_rounds: [buffer_antenna_pins $stuck] pins buffered"
+  } else {
+    puts "ECO antenna round $antenna_rounds: diodes for [llength $violations] pins"
+    set_routing_layers -signal met2-$::env(MAX_ROUTING_LAYER)
+    repair_antennas
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    set diode_pins $violations
   }
-  set_routing_layers -signal met2-$::env(MAX_ROUTING_LAYER)
-  repair_antennas
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   route_eco $route_args $unroute_file
-  set antenna_previous $violations
-  incr antenna_rounds
 }
 set ::eco_antenna_left $violations
 puts "ECO antenna rounds: $antenna_rounds, [llength $violations] pins left"
