@@ -317,6 +317,27 @@ were locked after it, the list is ``tb/pending``.
      - 0
      - 0
      - 720,620
+   * - ``clean-32`` (``eco-4``)
+     - 3f4d627 (flow 9b29467)
+     - ``make signoff`` from a clean clone; the ECO stage stopped on two
+       antenna nets, and every later step failed for want of its database
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+   * - ``clean-33`` (``eco-4``)
+     - 3f4d627 (flow a0bd70c)
+     - ``make signoff`` from a clean clone of e6fca3a, ECO stage onward
+       from a0bd70c; 28 checks pass, ``electrical`` (16 clock pins over the
+       slew limit) and ``rebuilt`` failed, ``sdc`` open on a tool row
+     - +0.079
+     - 0.00
+     - +0.0797
+     - 0
+     - 0
+     - 720,136
    * - ``trial-3``
      - 203f982
      - trial synthesis only (``flow/area_trials.sh``)
@@ -430,6 +451,11 @@ Records
 * ``mend-1.rst``: the reload across a swap, ``GAIN`` after a slip and at
   lock, the link's resets in their own clocks and the SRAMs' check derate,
   laid out in ``clean-22`` (29 checks pass, ``sdc`` open on a tool row).
+* ``eco-4.rst``: the ECO stage's antenna rounds, which stopped ``make
+  signoff`` from a clean clone of 9b29467 (``clean-32``) on a met5 piece
+  that no number of diodes could mend; rounds without a margin and a buffer
+  at a pin that violates again, and the run of the mended flow
+  (``clean-33``).
 * ``trial-2.rst``: the trial synthesis of the area document on the RTL
   with the stage-7 candidates completed ahead of the select; 66,164 cells at
   12 taps, the planned size until ``trial-3``.

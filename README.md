@@ -9,10 +9,10 @@ captured S2 pilot, and a per-block SNR estimator that picks one of eight modes.
 It is one flat level, `bluetail_eq`, on sky130_fd_sc_hd with the fab's
 restricted cell list and six OpenRAM macros.
 
-![routed layout](runs/mend-1.png)
+![routed layout](runs/eco-4.png)
 
-*Main's layout, the routed design after the ECO stage of run `clean-22`
-(`runs/mend-1.rst`): the six SRAMs (grey) in their two rows, flops coloured by
+*Main's layout, the routed design after the ECO stage of run `clean-33`
+(`runs/eco-4.rst`): the six SRAMs (grey) in their two rows, flops coloured by
 unit (FFE red, DFE orange, trainer blue, correlator green, SNR magenta, control
 cyan, link yellow) and other cells light grey. Release 1.1's picture is
 `runs/recovery-2.png` and release 1.0's `runs/release-1.0.png`.*
@@ -21,7 +21,7 @@ cyan, link yellow) and other cells light grey. Release 1.1's picture is
 
 | release | commit | RTL | release run | record | sign-off |
 |---|---|---|---|---|---|
-| 1.2 (the clock trunk) | not released | 3f4d627 | none yet | `runs/trunk-1.rst`, `runs/trunk-2.rst`, `runs/mend-1.rst` | main's layout `clean-22`: SIGNOFF FAIL on `record` alone (the stale pending row, removed since), `sdc` open on a tool row |
+| 1.2 (the clock trunk) | not released | 3f4d627 | none yet | `runs/trunk-1.rst`, `runs/trunk-2.rst`, `runs/mend-1.rst`, `runs/eco-4.rst` | main's layout `clean-33`: SIGNOFF FAIL on `electrical` (16 clock pins over the slew limit, now open in `tb/pending`) and `rebuilt` (the views, committed since), `sdc` open on a tool row |
 | 1.1 (power and area recovery) | 4f63bf8 | c9e8b35 | `clean-16` | `runs/release-1.1.rst` | SIGNOFF PASS, 32 checks, without the release bars |
 | 1.0 | b833f4b | 203f982 | `clean-13` | `runs/release-1.0.rst` | SIGNOFF PASS, 32 checks, with the release bars |
 
@@ -36,37 +36,45 @@ check derate (`runs/mend-1.rst`): the reload of the held DFE taps across a
 swap, `GAIN` after a timing slip and at lock, and resets across the link's
 crossing, which each half now takes in its own clock only.
 
-Main's layout is `clean-22`, `make signoff` from a clean clone of 3f4d627,
-whose ECO stage and later steps were run again in its build from 51dda5f
-after the stage's antenna repair got its margin. Every flow step and every
-project check passed, and the sign-off command gave 29 checks passing, with
-`record` failing only because the pending row for the old record was still
-listed (the run wrote `runs/signoff.csv` anew, and the row is removed), and
-`sdc` and `rebuilt` open. The views of that run are committed, and
-`signoff run --only rebuilt` then passes. `sdc` stays open on a row whose
-reason starts with 'tool:': its `derate` items read the early `-cell_check`
-factor of 0.90 on the SRAMs as easing their checks, but every SRAM hold value
-is negative (-0.056 ns), so OpenSTA's hold check gets 5.6 ps harder with 0.90
-and would get easier with 1.10. `make check-sram-derate` stands in for it. Five
-release-1.2 targets are open in `tb/pending` (table below).
+Main's layout is `clean-33`. Its flow stages are those of `make signoff` from
+a clean clone of e6fca3a, and its ECO stage and every later step ran from
+a0bd70c in the same build. The flow's inputs are the same in both commits,
+and the routed database before the ECO stage was byte for byte that of
+`clean-32`, a clean clone of 9b29467. The ECO stage passed with two antenna
+buffers, and every project check passed, the targets check with five rows
+open. The sign-off command gave 28 checks passing, with `electrical` and
+`rebuilt` failing and `sdc` open. `rebuilt` failed on the old views, and after
+the run's views were committed, `signoff run --only rebuilt` passed.
+`electrical` fails on 16 clock pins at ss, up to 0.5249 ns against the 0.5 ns
+slew limit, all but two on the net of one `clkbuf_16` tap whose 13 loads
+spread over 359 by 658 um. The ECO stage sizes no clock buffer, and the miss
+stands open in `tb/pending`, unmended. `sdc` stays open on a row whose reason
+starts with 'tool:'. Its `derate` items read the early `-cell_check` factor
+of 0.90 on the SRAMs as easing their checks, but every SRAM hold value is
+negative (-0.056 ns). So OpenSTA's hold check gets 5.6 ps harder with 0.90
+and would get easier with 1.10, and the check still read it so in version
+1.6d. `make check-sram-derate` stands in for it. Five release-1.2 targets are
+open in `tb/pending` (table below).
 
-| release 1.2 target | release 1.0 (`clean-13`) | release 1.1 (`clean-16`) | main (`clean-22`) | target | |
+| release 1.2 target | release 1.0 (`clean-13`) | release 1.1 (`clean-16`) | main (`clean-33`) | target | |
 |---|---|---|---|---|---|
-| power at tt | 79.92 mW | 60.52 mW | 59.93 mW | at most 62.0 | met |
-| clock network power at tt | 12.74 mW | 7.02 mW | 6.61 mW | at most 8.0 | met |
-| cell area | 745,560 um2 | 730,118 um2 | 720,620 um2 | at most 720,000 | open |
-| clock-tree cells | 1,175 | 495 | 440 | at most 600 | met |
-| `sym_clk` insertion at ss | 3.558 to 4.444 ns | 3.210 to 3.903 ns | 2.876 to 3.485 ns | at most 3.0 | open |
-| `sym_clk` skew at ss | 0.886 ns | 0.693 ns | 0.608 ns | at most 0.40 | open |
-| SRAM clock pins from the register mean, ss | 0.453 ns | 0.353 ns | 0.251 ns | within 0.30 | met |
-| setup at ss, hold at ff | +0.041, +0.068 ns | +0.082, +0.080 ns | +0.056, +0.053 ns | no smaller than release 1.1 | open |
+| power at tt | 79.92 mW | 60.52 mW | 60.02 mW | at most 62.0 | met |
+| clock network power at tt | 12.74 mW | 7.02 mW | 6.72 mW | at most 8.0 | met |
+| cell area | 745,560 um2 | 730,118 um2 | 720,136 um2 | at most 720,000 | open |
+| clock-tree cells | 1,175 | 495 | 452 | at most 600 | met |
+| `sym_clk` insertion at ss | 3.558 to 4.444 ns | 3.210 to 3.903 ns | 2.953 to 3.567 ns | at most 3.0 | open |
+| `sym_clk` skew at ss | 0.886 ns | 0.693 ns | 0.614 ns | at most 0.40 | open |
+| SRAM clock pins from the register mean, ss | 0.453 ns | 0.353 ns | 0.284 ns | within 0.30 | met |
+| setup at ss, hold at ff | +0.041, +0.068 ns | +0.082, +0.080 ns | +0.0787, +0.0797 ns | no smaller than release 1.1 | open |
 
 Six stages lie between the west pin and a register, and the skew is made
 below the trunk, where lightly loaded gates and leaves run near their
 intrinsic delay at any drive. The area recovered at the tree step partly
-comes back in global routing's repair, and the ECO stage ends setup at
-+0.057 ns on its own extraction. The attempts and causes are in
-`runs/trunk-1.rst`, `runs/trunk-2.rst` and `runs/mend-1.rst`.
+comes back in global routing's repair. The ECO stage ends setup at
++0.081 ns on its own extraction, against +0.0787 ns on sign-off's, and hold
+at ff 0.3 ps short of the 0.08 ns that it repairs to. The attempts and causes
+are in `runs/trunk-1.rst`, `runs/trunk-2.rst`, `runs/mend-1.rst` and
+`runs/eco-4.rst`.
 
 **Release 1.1** is released without its release bars, with four of its
 targets open, so it is not signed off under `--release`. The release run
@@ -211,4 +219,4 @@ time), and Python 3 with NumPy for the model.
 | `flow/` | cell list and its check, constraints, the ORFS configuration and its hooks |
 | `signoff/` | the sign-off configuration and the locked limits |
 | `runs/` | the run table and the records of runs that decided something |
-| `views/` | the hand-off LEF, Liberty (ss, tt, ff) and mode SDC files, generated by `make views` and copied by `make views-commit` (from `clean-22`; release 1.1's are at 4f63bf8 and release 1.0's at b833f4b) |
+| `views/` | the hand-off LEF, Liberty (ss, tt, ff) and mode SDC files, generated by `make views` and copied by `make views-commit` (from `clean-33`; release 1.1's are at 4f63bf8 and release 1.0's at b833f4b) |
